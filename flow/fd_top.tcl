@@ -16,9 +16,12 @@ set blocks {fd_slice}
 set scan_pairs {DFFHQNx1_ASAP7_75t_R SDFHx1_ASAP7_75t_R}
 
 # floorplan
-set die_area {0 0 264.06 290.25}
-set core_area {1.08 1.08 262.98 289.17}
-set slice_origins {0 {10.08 167.13} 1 {137.952 167.13} 2 {10.08 10.26} 3 {137.952 10.26}}
+# The spine is 267 rows (72.09 um) high. At 44 um its M2 to M6 tracks could not
+# carry the crossbar's east-west traffic (about 1,500 nets cross its western
+# half) once an SRAM stood in it.
+set die_area {0 0 264.06 318.33}
+set core_area {1.08 1.08 262.98 317.25}
+set slice_origins {0 {10.08 195.21} 1 {137.952 195.21} 2 {10.08 10.26} 3 {137.952 10.26}}
 set macro_halo 2.0
 set pin_layers {M4 M5}
 # the top is fed from bumps, which the grid check does not see

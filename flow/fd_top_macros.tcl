@@ -82,21 +82,47 @@ proc place_level_macros {} {
   set y [snap [expr {($spine_bottom + $spine_top - [microns [$master getHeight]]) / 2}] $pin_track_pitch 0]
   fix_macro [lindex $split 0] $x $y R0
 
+  # The chunk queues stand east of the slices' spine pins, where few nets
+  # cross the spine, back to back in two columns: queues 1 and 3 face west
+  # into the spine, 0 and 2 face east into the register block's corner.
   set chunks [instances_of fakeregfile_64x64]
   if {[lsort -integer [dict keys $chunks]] ne {0 1 2 3}} {
     fail "expected chunk queues 0 to 3, found [dict keys $chunks]"
   }
+  set east_pins [expr {[lindex [slice_box 1] 0] + [slice_pin_extent fd_slice]}]
   dict for {index queue} $chunks {
     set master [$queue getMaster]
+    set width [microns [$master getWidth]]
     set height [microns [$master getHeight]]
-    set x [expr {[lindex [slice_box $index] 0] + ($index < 2 ? 12.0 : 26.0)}]
+    set x [expr {$east_pins + $macro_halo}]
+    set orient R0
+    if {$index % 2 == 0} {
+      set x [expr {$x + $width + $macro_halo}]
+      set orient MY
+    }
     if {$index < 2} {
       set y [snap [expr {$spine_top - $macro_halo - $height}] $pin_track_pitch 0]
     } else {
       set y [snap [expr {$spine_bottom + $macro_halo + $pin_track_pitch}] $pin_track_pitch 0]
     }
-    fix_macro $queue [snap $x 0.054 0] $y R0
+    fix_macro $queue [snap [expr {$x + 0.053}] 0.054 0] $y $orient
   }
+}
+
+# east end of the signal pins on a block's spine edge
+proc slice_pin_extent {master_name} {
+  set master [[ord::get_db] findMaster $master_name]
+  set extent 0
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set box [$mterm getBBox]
+    if {[$box yMin] == 0 || [$box yMin] < [um 1.0]} {
+      set extent [expr {max($extent, [microns [$box xMax]])}]
+    }
+  }
+  return $extent
 }
 
 proc bus_bits {bus first last} {
