@@ -84,9 +84,9 @@ Top
    * - Item
      - Position
    * - die
-     - 264.06 by 290.25 um
+     - 264.06 by 318.33 um
    * - slice 0, slice 1 (R0)
-     - lower left at (10.08, 167.13) and (137.952, 167.13)
+     - lower left at (10.08, 195.21) and (137.952, 195.21)
    * - slice 2, slice 3 (MX)
      - lower left at (10.08, 10.26) and (137.952, 10.26)
    * - channel between west and east slices
@@ -94,20 +94,40 @@ Top
    * - strips to the die edge
      - 10 um on every side
    * - spine
-     - 123.12 to 167.13 um (44.01 um)
+     - 123.12 to 195.21 um (72.09 um, 267 rows)
+   * - split queue (R0)
+     - lower left at (127.818, 142.32), centred in the spine
+   * - chunk queues 1 and 3 (R0, pins west)
+     - lower left at (232.686, 165.168) and (232.686, 125.136)
+   * - chunk queues 0 and 2 (MY, pins east)
+     - lower left at (243.054, 165.168) and (243.054, 125.136)
 
 Every macro pin is an M4 square centred 12 nm above a multiple of 48 nm, as
 the M4 tracks are, so the macros stand on a 48 nm grid in y, and the slices'
 origins lie on a 48 nm grid in x so that their M5 pins fall on the top's
 tracks. Off that grid the detailed router finds no way into the pins.
 
-The split queue stands at the centre of the spine. Chunk queue ``k`` stands on
-the side of the spine that faces slice ``k``, near the slice's chunk pins. The
-ingress, the crossbar output registers, the splitter and the register block are
-placed by the placer from their pins: update ports on the west edge within
-100 um of the spine, APB ports on the east edge at the spine, and engine ports
-on the north and south edges above and below the columns of their slices. The
-top's signals route up to M7.
+The split queue stands at the centre of the spine. The chunk queues stand
+east of the last spine pin of slices 1 and 3, where few nets cross the spine,
+in two back-to-back columns: queues 1 and 3 face west into the spine, queues 0
+and 2 face east into the register block's corner. Each column holds a northern
+and a southern queue against the spine's edges. The ingress, the crossbar
+output registers, the splitter and the register block are placed by the placer
+from their pins: update ports on the west edge within 100 um of the spine, APB
+ports on the east edge at the spine, and engine ports on the north and south
+edges above and below the columns of their slices. The top's signals route up
+to M7.
+
+The spine's height is set by its horizontal routing, not by its macros. About
+1,500 nets cross its western half (the ingress words on their way to every
+slice's crossbar output register), and only M2, M4 and M6 run east-west there,
+since the slices obstruct M1 to M6. At 44 um, with the chunk queues beside
+their slices' chunk pins, a trial global route overflowed by 22,980 at
+placement, most of it where a 28 um SRAM closed M2 to M4 over most of the
+spine's height. At 72.09 um with the chunk queues at the east end it overflowed
+by 89 (run record Top spine height). The die is then 1.21 times as high as it
+is wide. The chunk words of slices 0 and 2 cross about 200 um of the spine
+from a register that the placer puts between queue and slice.
 
 Power grid
 ----------

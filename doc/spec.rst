@@ -652,9 +652,10 @@ of the core outside the macros and their halos.
 
 This is the planned estimate. The first synthesis corrects it, and the column
 layout loses more of the core to the macros than the halo estimate allows, so
-the slice as built is 116.1 by 112.86 um and the top 264.06 by 290.25 um. The
+the slice as built is 116.1 by 112.86 um. The top is 264.06 by 318.33 um,
+because its spine must be 72 um high for the crossbar's east-west wires. The
 derivation from the synthesized netlist is in the floorplan manual (Saurimo-FD
-floorplan, section Slice size).
+floorplan, sections Slice size and Top).
 
 Hold buffers on about 650 macro
 inputs and scan hold repair add about 4,700 cells to each slice on the routed
@@ -662,7 +663,7 @@ netlist (about 3,600 to the top). At about 0.065 um2 each they add about
 300 um2, which raises the slice's utilization to about 58%. The floorplan
 absorbs that growth, and hanging the macros' clock pins on the register tree
 after clock tree synthesis reduces it. The spine's utilization is low, because
-its height is set by its macros and not by its 16,000 cells (about 2,240 um2).
+its height is set by its routing and not by its 16,000 cells (about 2,240 um2).
 
 The top's clock tree is driven from ``core_clk`` on the east edge at the height
 of the spine. It reaches the spine's root gate and the clock pin of each slice,

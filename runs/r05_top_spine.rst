@@ -1,0 +1,98 @@
+Top spine height
+================
+
+The top's global route overflowed by 51,732 after the clock tree and by 22,980
+at placement (run record Top back end, first pass). Moving the chunk queues'
+SRAMs 48 um east only moved the overflow with them, so the SRAMs were not the
+whole cause.
+
+Cause
+-----
+
+A count of the placed top's signal nets whose pins span a vertical cut line
+(bounding boxes, ``build/fd_top/place.odb``, spine of 44.01 um):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cut at x (um)
+     - 15
+     - 45
+     - 100
+     - 130
+     - 160
+     - 200
+     - 240
+   * - Nets across
+     - 1,074
+     - 1,573
+     - 1,167
+     - 1,549
+     - 866
+     - 510
+     - 98
+
+Only M2, M4 and M6 run east-west in the spine, because the slices obstruct M1
+to M6 over their rows. At 44 um and the route's 25% adjustment, M4 and M6
+offer about 800 tracks across the spine, and M2 is mostly taken by the cells'
+own wiring. The western half of the spine was short of tracks before any SRAM
+stood in it, and a 28 um SRAM there closed M2 to M4 over most of its height.
+East of the last spine pin of slices 1 and 3 (x 231 um) fewer than 400 nets
+cross.
+
+Fix
+---
+
+The spine is now 267 rows (72.09 um) high, the north slices stand at y =
+195.21 um and the die is 264.06 by 318.33 um. The chunk queues stand east of
+x 231 um in two back-to-back columns, queues 1 and 3 facing west and 0 and 2
+facing east, each column with one queue against either edge of the spine. The
+split queue stays at the centre.
+
+Trials
+------
+
+Development runs of the floorplan, grid and placement stages from the top's
+scan database, then one global route with one overflow iteration and
+``-allow_congestion`` (8 and 6 threads). WNS is the worst register endpoint at
+SS with placement parasitics. The placed ``scan_out`` ports are left out: before
+the stitch they are driven straight from the slices, and they read -40 to
+-65 ps in every trial (the placed WNS of the trial table in run record Top
+back end, first pass, is that port's).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Spine
+     - Chunk queues
+     - WNS (ps)
+     - Wire length (um)
+     - Overflow
+   * - 44.01 um
+     - beside the slices' chunk pins (x 22 to 44 and 150 to 172 um)
+     - -7.7
+     - not read
+     - 22,980
+   * - 44.01 um
+     - 48 um further east
+     - -6.7
+     - 511,495
+     - 11,700
+   * - 72.09 um
+     - beside the slices' chunk pins
+     - -4.6
+     - 455,852
+     - 1,116 (793 on M4, 254 on M6)
+   * - 72.09 um
+     - east of the slices' spine pins
+     - -7.8
+     - 466,616
+     - 89
+
+With the taller spine and the SRAMs at the east end, the remaining overflow is
+25 gcells of 1 to 5 tracks in the spine at x 50 to 63 um, which the flow's
+fifty overflow iterations are left to clear. Placed utilization is 71%
+(macros counted), against 78% before. The die's height to width ratio is 1.21.
+
+Not checked here: timing after the clock tree and routing with the new
+floorplan, which the full top run that follows reports.
