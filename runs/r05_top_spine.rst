@@ -96,3 +96,43 @@ fifty overflow iterations are left to clear. Placed utilization is 71%
 
 Not checked here: timing after the clock tree and routing with the new
 floorplan, which the full top run that follows reports.
+
+Clock tree with the taller spine
+--------------------------------
+
+``make top`` from the new floorplan (14 threads) built the tree stage in 16
+minutes. The top's own registers came out earlier than before (419.5 to
+490.6 ps at SS, against 489.6 to 576.8 ps on the 44 um spine), while the
+slices' registers sit their own 335.5 to 419.0 ps behind clock pins reached
+at 163 to 172 ps::
+
+  cts slow setup_wns -23.0 setup_tns -70.9 hold_wns 24.5 hold_tns 0.0
+  cts fast setup_wns 161.2 setup_tns 0.0 hold_wns -3.6 hold_tns -4.2
+  cts slow registers 6679 insertion_max 490.6 insertion_min 419.5 skew 71.1 mean 450.4
+  cts slow hierarchy insertion_max 591.0 insertion_min 419.5 skew 171.5
+
+The trim that delays early registers took its reference from the 99th
+percentile of the top's registers and the blocks' mean registers (486.1 ps),
+so it found nothing to do, and the skew across the hierarchy is 171.5 ps
+against 100. The trim's reference now also counts each block's latest
+register (its pin's arrival plus the block's ``insertion_max`` from its clock
+report). A development run of the tree stage from the same stitched database
+with that change (one thread) trimmed 2,083 leaf nets in five rounds and
+ended with::
+
+  cts: trim round 0, 99th percentile 591.0 ps, 748 nets below 506.0 ps
+  cts: trim round 5, 99th percentile 591.0 ps, 0 nets below 506.0 ps
+  cts slow setup_wns 0.4 setup_tns 0.0 hold_wns 13.1 hold_tns 0.0
+  cts fast setup_wns 165.8 setup_tns 0.0 hold_wns -0.1 hold_tns -0.1
+  cts slow registers 6679 insertion_max 529.8 insertion_min 500.5 skew 29.4 mean 514.3
+  cts slow hierarchy insertion_max 591.0 insertion_min 498.7 skew 92.3
+
+Cell area rose from 60,074 to 60,267 um2 (the trim buffers, less 421 hold
+buffers). The latest register, in a slice, is 4 ps inside the 595 ps limit,
+so the slices' clock pins (reached through 123 um of port wire from the
+west edge to the root) are the next place to gain insertion margin.
+
+The routing that this record's figures come from was started from the tree
+before the change; the change was not routed in this pass. A trial that fed
+the top's root through a chain of root buffers instead (about 16 ps a step)
+was stopped unfinished, since each step took several minutes at one thread.
