@@ -28,6 +28,15 @@ Clocks and resets
    * - ``apb_presetn``
      - Active low, asserted asynchronously. At least four APB cycles.
 
+Outline
+-------
+
+The block is 264.06 by 318.33 um. Its pins are on M4 (west and east edges) and
+M5 (north and south edges): update ports, ``core_clk``, ``core_rst_n`` and the
+scan ports on the west edge around the spine (y = 159 um), APB on the east
+edge around the spine, and each engine's ports on the north or south edge
+above or below its slice's column.
+
 Interfaces
 ----------
 
@@ -43,7 +52,7 @@ Scan
 
 ``scan_mode`` and ``scan_en`` are held at 0 in function. Scan shift holds both
 at 1. The block has eight chains; chain ``i`` runs from ``scan_in[i]`` through
-the top's own segment and slices 0 to 3 to ``scan_out[i]``. Memory BIST is
+slices 0 to 3 and then the top's own segment to ``scan_out[i]``. Memory BIST is
 started from the register block and covers all 53 SRAMs.
 
 Power
