@@ -345,17 +345,22 @@ if {[info exists clock_gate_push_down] && $clock_gate_push_down} {
 
 # Registers that the tree builder clocked well ahead of the latest get one
 # buffer more a round, and so do hardened blocks, whose registers sit their
-# own mean latency behind the pin. Only levels with a skew goal are trimmed.
+# own mean latency behind the pin. The latest counts each block's latest
+# register too, so that the top's registers are trimmed to the blocks' window
+# and not only to their own. Only levels with a skew goal are trimmed.
 if {[info exists clock_skew_goal]} {
   set_propagated_clock [all_clocks]
   set block_means {}
+  set block_latest {}
   foreach name $blocks {
     dict set block_means $name [block_clock $name slow mean]
+    dict set block_latest $name [block_clock $name slow insertion_max]
   }
   set index 0
   for {set round 0} {$round < 8} {incr round} {
     estimate_parasitics -placement
     set items {}
+    set block_ends {}
     dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] core_clk] {
       lappend items [list [get_full_name $pin] [expr {[dict get $corners slow] * 1e12}]]
     }
@@ -365,10 +370,14 @@ if {[info exists clock_skew_goal]} {
         set pin [get_pins [$inst getName]/core_clk]
         set arrival [dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] core_clk slow]
         lappend items [list [get_full_name $pin] [expr {$arrival * 1e12 + [dict get $block_means $master]}]]
+        lappend block_ends [expr {$arrival * 1e12 + [dict get $block_latest $master]}]
       }
     }
     set times [lsort -real [lmap item $items {lindex $item 1}]]
     set late [lindex $times [expr {int(0.99 * ([llength $times] - 1))}]]
+    foreach end $block_ends {
+      set late [expr {max($late, $end)}]
+    }
     set early {}
     foreach item $items {
       if {[lindex $item 1] < $late - $clock_skew_goal} {
