@@ -136,3 +136,53 @@ The routing that this record's figures come from was started from the tree
 before the change; the change was not routed in this pass. A trial that fed
 the top's root through a chain of root buffers instead (about 16 ps a step)
 was stopped unfinished, since each step took several minutes at one thread.
+
+Routing on the taller spine
+---------------------------
+
+The route stage (``make top`` at ``5f15c86``, 14 threads) ran global routing
+with no overflow on any layer (17.4% of the resources used, 520,270 um of
+wire) and repaired timing on its parasitics::
+
+  global_route slow setup_wns -57.9 setup_tns -1807.8 hold_wns 11.4 hold_tns 0.0
+  global_route fast setup_wns 157.4 setup_tns 0.0 hold_wns -24.7 hold_tns -779.8
+  repaired slow setup_wns -18.0 setup_tns -143.4 hold_wns 30.1 hold_tns 0.0
+  repaired fast setup_wns 168.4 setup_tns 0.0 hold_wns -6.7 hold_tns -31.2
+
+Detailed routing, violations after each pass:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+   * - Violations
+     - 24,788
+     - 7,701
+     - 6,075
+     - 402
+     - 90
+     - 45
+   * - Elapsed (min)
+     - 27
+     - 37
+     - 28
+     - 23
+     - 15
+     - 57
+
+Pass 5 spent 57 minutes of wall time on 65 minutes of processor time: one
+worker held the pass for most of an hour while the others had ended, and
+pass 6 stopped at 60% in the same way. The router reports no place for such
+a worker, and its marker file is written only at the end, so where the hard
+spot lies was not found in this pass. The route stage had not ended when
+this record was written, so the top has no routed database, GDS, routed
+picture or sign-off run from it. The next run of the stage starts from the
+tree with the hierarchy trim, and caps the router's passes
+(``-droute_end_iter``) so that the database and its marker file are written
+even where a worker stalls.
