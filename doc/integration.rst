@@ -77,5 +77,6 @@ the SDC without its driving cell. ``make top`` writes the same files for the
 top under ``build/fd_top/``. The SDC of each level is in ``constraints/``.
 
 At this revision the slice is routed and its sign-off run is recorded, and
-the top has its clock tree but is not yet routed; see the README for what is
+the top is globally routed with no overflow but its detailed routing has not
+ended, so its own views are not written yet; see the README for what is
 signed off and what is open.

@@ -11,8 +11,8 @@ spine and four copies of the hardened partition `fd_slice`, 53 SRAMs in all.
 
 ![routed slice](doc/images/fd_slice_routed.png)
 
-The routed slice, M3 to M7 (run record First back-end pass). The top has its
-clock tree but has not been routed yet; its placed picture is
+The routed slice, M3 to M7 (run record First back-end pass). The top's
+detailed routing has not ended yet; its placed picture is
 `doc/images/fd_top_placed.png`.
 
 ## Targets and results
@@ -21,9 +21,10 @@ Figures name their runs, all at 8 threads: the bench on RTL (`signoff run
 --only design,bench`), the slice's back end of the run record First back-end
 pass (`make slice` at commit `87caf01`), the slice's sign-off run on the final
 stage that `make slice` builds (commit `905d2fa`, recorded in
-`runs/signoff.csv`, run record Top back end, first pass), the top's clock-tree
-stage on the routed slice's views (`make top-cts` at `905d2fa`, placement
-parasitics, same record), and the power and drop checks on the placed
+`runs/signoff.csv`, run record Top back end, first pass), the top's stages on
+the routed slice's views (`make top THREADS=14` at `5f15c86`, tree stage
+with placement parasitics and global route with its own parasitics, run
+record Top spine height), and the power and drop checks on the placed
 netlists (run records Power and clock gating from the bench's activity, and
 Static IR drop on the placed grids). Figures that rest on the typical-only
 SRAM views, placed netlists or estimated parasitics are estimates. Nothing is
@@ -35,12 +36,12 @@ signed off.
 | Update port to engine queue, uncontended | at most 8 cycles | 7 | bench run `latency` |
 | Slice size | 24,000 cells | 24,517 cells, buffers and ties aside, at depth 5 | `make slice-synth` |
 | Top size | 16,000 cells | 25,912 (four-entry ingress buffers and held candidate words, about 2,050 flip-flops) | `make top-synth` |
-| Clock, 833 ps at SS | WNS 0 | slice routed: setup -20.8 ps (74 endpoints), hold -1.3 ps at FF (one scan hop); top after its tree: setup -78.9 ps, hold -47.7 ps at FF on scan hops (estimate, placement parasitics) | slice sign-off run, `make top-cts` |
+| Clock, 833 ps at SS | WNS 0 | slice routed: setup -20.8 ps (74 endpoints), hold -1.3 ps at FF (one scan hop); top after global routing and repair: setup -18.0 ps, hold -6.7 ps at FF (estimate, global-route parasitics) | slice sign-off run, `make top` route stage |
 | Sign-off of the slice | SIGNOFF PASS | OPEN: 25 checks pass (drc, lvs, routing, equiv, rtl, gatesim, coverage, mutants, power 61.9 mW, record among them); slack, ir (0.75% against the slice's 0.5%) and clocks (port skew 47.8 ps, clock slew at TT) are open | `signoff run signoff/fd_slice.toml` at `905d2fa`, run record Top back end, first pass |
-| Sign-off of the top | SIGNOFF PASS | not run: the top is not routed yet (its routing first stopped in pin access on the slice's abstract, now mended; a trial global route overflows in the spine) | run record Top back end, first pass |
-| Skew and insertion delay across the hierarchy | 100 ps and 595 ps | 96.9 ps and 489.6 to 586.5 ps at SS (estimate: the routed slice's tree, the top's tree with placement parasitics); slice alone 83.4 ps and 335.5 to 419.0 ps | `make top-cts`, run record Top back end, first pass |
+| Sign-off of the top | SIGNOFF PASS | not run: the top's detailed routing had not ended (45 violations after six passes); global routing has no overflow since the spine was raised to 72.09 um | run record Top spine height |
+| Skew and insertion delay across the hierarchy | 100 ps and 595 ps | 171.5 ps and 419.5 to 591.0 ps at SS in the tree being routed; 92.3 ps and 498.7 to 591.0 ps with the trim that counts the slices' latest registers (development run of the tree stage, not routed); estimates on the routed slice's tree and the top's placement parasitics; slice alone 83.4 ps and 335.5 to 419.0 ps | `make top`, run record Top spine height |
 | Coverage | 90% of lines and branches | top 100% and 99.8%, slice 100% and 100% | `signoff run --only coverage` |
-| Floorplan | slices at most 1.5:1, 53% starting utilization, channels at most 12 um | slice 116.1 x 112.86 um at 52.9%, top 264.06 x 290.25 um, channel 11.772 um | `flow/check_floorplan.tcl` |
+| Floorplan | slices at most 1.5:1, 53% starting utilization, channels at most 12 um | slice 116.1 x 112.86 um at 52.9%, top 264.06 x 318.33 um (1.21 to 1, above the floorplan check's 1.15 for near square, since the spine needs 72.09 um for its east-west routing), channel 11.772 um | `flow/check_floorplan.tcl` |
 | SLVT share | at most 32% of instances | slice 0%, top 4.9%, chip 1.1% (placed) | `make signoff` own check `slvt_share` |
 | Clock gating | at least 95% of flops behind a gate | 99.06% (top 96.01%, slice 99.95%), placed netlists | `make power-check` |
 | Every SRAM disabled through idle | all | 106 enables of 53 SRAMs low through the idle window, placed netlists | `make power-check` |
@@ -59,22 +60,21 @@ boundary (run record First back-end pass).
 The slice is routed with no DRC marker and streamed to GDS, and its full
 sign-off run on the database that `make slice` builds is recorded in
 `runs/signoff.csv` (SIGNOFF OPEN; its misses stand in `signoff/pending`). The
-top is placed on the routed slice's views and has its clock tree and repair:
-across the hierarchy the tree is within 595 ps and 100 ps at SS with
-placement parasitics. The top is not routed: its first routing stopped in pin
-access on the slice's abstract (mended, run record Top back end, first pass),
-a trial global route overflowed in the spine beside the western chunk-queue
-SRAMs, which the floorplan must move, and the top's scan order changed (the slices first, then the top's segment, so that the netlist
-stays equal to the synthesised one), so its GDS, full sign-off run and routed
-picture are still to come. Open, in `signoff/pending` and the
-design review table:
+top's spine is 72.09 um high and its chunk queues stand at its east end, so
+that its global route has no overflow (run record Top spine height). Its
+detailed routing had not ended when this revision was written, so the top has
+no GDS, routed picture or full sign-off run yet. Open, in `signoff/pending`
+and the design review table:
 
-- setup at SS in the slice (the lane input paths) and at the top (the
-  crossbar's credit counters, about 80 ps after the tree)
-- the top's routing, GDS and full sign-off run, and congestion in the top's
-  global routing
+- the top's detailed routing, GDS and full sign-off run
+- skew across the hierarchy in the tree being routed (171.5 ps); the flow's
+  tree stage now trims the top's registers to the slices' window (92.3 ps in
+  a development run)
+- setup at SS in the slice (the lane input paths) and at the top (-18 ps
+  after global routing)
 - the own checks of `make signoff` on the final netlists, which so far ran on
   the placed ones
+- the top's aspect ratio of 1.21
 
 ## Layout of the repository
 
