@@ -169,7 +169,7 @@ channels beside the banks were fed from a single strap, and the slice's worst
 drop was three times that of the rest of the block.
 
 The bumps stand at a 50 um pitch in a checkerboard of VDD and VSS centred on
-the die, five columns by five rows, with 13 of VDD and 12 of VSS. Ten M9 pairs
+the die, five columns by six rows, with 15 of each net. Ten M9 pairs
 fit in one bump pitch, and each bump column lies midway between a VDD and a VSS
 strap. Three straps of each net therefore lie under every 16 um pad, 1.25, 3.75
 and 6.25 um from its centre line, and each bump feeds only the straps of its
