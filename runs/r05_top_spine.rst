@@ -161,6 +161,7 @@ Detailed routing, violations after each pass:
      - 3
      - 4
      - 5
+     - 6
    * - Violations
      - 24,788
      - 7,701
@@ -168,6 +169,7 @@ Detailed routing, violations after each pass:
      - 402
      - 90
      - 45
+     - 33
    * - Elapsed (min)
      - 27
      - 37
@@ -175,10 +177,12 @@ Detailed routing, violations after each pass:
      - 23
      - 15
      - 57
+     - 47
 
 Pass 5 spent 57 minutes of wall time on 65 minutes of processor time: one
 worker held the pass for most of an hour while the others had ended, and
-pass 6 stopped at 60% in the same way. The router reports no place for such
+pass 6 (51 minutes of processor time in 47) waited at 60% in the same way.
+Pass 7 had begun when this record was written. The router reports no place for such
 a worker, and its marker file is written only at the end, so where the hard
 spot lies was not found in this pass. The route stage had not ended when
 this record was written, so the top has no routed database, GDS, routed

@@ -38,7 +38,7 @@ signed off.
 | Top size | 16,000 cells | 25,912 (four-entry ingress buffers and held candidate words, about 2,050 flip-flops) | `make top-synth` |
 | Clock, 833 ps at SS | WNS 0 | slice routed: setup -20.8 ps (74 endpoints), hold -1.3 ps at FF (one scan hop); top after global routing and repair: setup -18.0 ps, hold -6.7 ps at FF (estimate, global-route parasitics) | slice sign-off run, `make top` route stage |
 | Sign-off of the slice | SIGNOFF PASS | OPEN: 25 checks pass (drc, lvs, routing, equiv, rtl, gatesim, coverage, mutants, power 61.9 mW, record among them); slack, ir (0.75% against the slice's 0.5%) and clocks (port skew 47.8 ps, clock slew at TT) are open | `signoff run signoff/fd_slice.toml` at `905d2fa`, run record Top back end, first pass |
-| Sign-off of the top | SIGNOFF PASS | not run: the top's detailed routing had not ended (45 violations after six passes); global routing has no overflow since the spine was raised to 72.09 um | run record Top spine height |
+| Sign-off of the top | SIGNOFF PASS | not run: the top's detailed routing had not ended (33 violations after seven passes); global routing has no overflow since the spine was raised to 72.09 um | run record Top spine height |
 | Skew and insertion delay across the hierarchy | 100 ps and 595 ps | 171.5 ps and 419.5 to 591.0 ps at SS in the tree being routed; 92.3 ps and 498.7 to 591.0 ps with the trim that counts the slices' latest registers (development run of the tree stage, not routed); estimates on the routed slice's tree and the top's placement parasitics; slice alone 83.4 ps and 335.5 to 419.0 ps | `make top`, run record Top spine height |
 | Coverage | 90% of lines and branches | top 100% and 99.8%, slice 100% and 100% | `signoff run --only coverage` |
 | Floorplan | slices at most 1.5:1, 53% starting utilization, channels at most 12 um | slice 116.1 x 112.86 um at 52.9%, top 264.06 x 318.33 um (1.21 to 1, above the floorplan check's 1.15 for near square, since the spine needs 72.09 um for its east-west routing), channel 11.772 um | `flow/check_floorplan.tcl` |
