@@ -15,6 +15,11 @@ report_corners global_route $out/route_global_slack.txt
 repair_design
 repair_timing -setup -setup_margin $setup_margin -sequence "unbuffer,sizeup,swap,buffer,vt_swap"
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 40
+# Hold buffers lengthen some setup paths again: in a repeat of this stage on
+# the top's tree database the worst slow-corner slack was +5.0 ps after setup
+# repair and -23.1 ps after hold repair, legalization and the incremental
+# route (run record Top routed to GDS). Setup is repaired once more after hold.
+repair_timing -setup -setup_margin $setup_margin -sequence "unbuffer,sizeup,swap,buffer,vt_swap"
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $out/route_congestion_repaired.rpt
