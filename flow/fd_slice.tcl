@@ -35,10 +35,22 @@ set clock_cluster_size 20
 set clock_cluster_diameter 20
 set clock_tree_args {}
 set port_skew_buffer BUFx4_ASAP7_75t_R
+# Each SRAM's clock pins get a buffer of their own, fed from the net of their
+# branch whose arrival plus one buffer step is nearest the branch's registers.
+# Hung on the nearest register net instead, the engine queues' clock pins put
+# up to 31 um of wire and two macro pins on a leaf net, whose registers then
+# saw 113 ps of clock slew at TT against 60 (sign-off run in the run record
+# First back-end pass; the distances read from its routed database).
+set macro_clock_hookup arrival
+set macro_clock_buffer BUFx8_ASAP7_75t_L
+set macro_clock_step 25
 
 # repair after the tree, at SS and FF
 set setup_margin 5
-set hold_margin 10
+# Sign-off read hold at -1.3 ps on one scan hop after a repair to 10 ps here,
+# and flat timing of the whole hierarchy reads a block's hold a few ps worse
+# than the block alone.
+set hold_margin 15
 
 # routing
 set route_adjustment 0.25
