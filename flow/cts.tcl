@@ -38,6 +38,25 @@ foreach inst [[block] getInsts] {
 }
 puts "cts: [expr {[llength $held] / 2}] macro and [expr {[llength $held_blocks] / 2}] block clock pins held off the tree"
 
+# A logic gate on the clock port's net is the test clock mux's core_clk input:
+# in shift and capture it gives another clock domain core_clk. The tree
+# builder would balance it as a sink, to the registers' full insertion, and the
+# domain's own tree behind the mux would then come on top. It is held off here
+# and fed after the tree from the point whose arrival puts that domain's
+# registers at the core registers' mean (below).
+set held_test {}
+set clock_port_net [[[block] findBTerm core_clk] getNet]
+foreach iterm [$clock_port_net getITerms] {
+  set inst [$iterm getInst]
+  set master [$inst getMaster]
+  if {[$iterm isOutputSignal] || [$master isBlock] || [regexp {^(BUF|INV|ICG|DFF|SDF|DLL|DHL)} [$master getName]]} {
+    continue
+  }
+  lappend held_test $iterm
+  $iterm disconnect
+}
+puts "cts: [llength $held_test] test clock mux inputs held off the tree"
+
 # Clock gates take a stronger master of a faster flavour. That shortens the
 # tree below every gate, which sets the time left for the enable logic.
 set gate_master [[ord::get_db] findMaster $clock_gate_master]
@@ -396,6 +415,181 @@ if {[info exists clock_skew_goal]} {
     }
     detailed_placement
   }
+}
+
+# slow-corner arrival of a clock at an STA pin, in ps
+proc clock_at_pin_ps {pin clock} {
+  set arrival [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+  if {![dict exists $arrival $clock slow]} {
+    fail "no $clock arrival at [get_full_name $pin]"
+  }
+  return [expr {[dict get $arrival $clock slow] * 1e12}]
+}
+
+proc odb_pin {iterm} {
+  return [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+}
+
+# The test clock mux's core_clk inputs are fed after the tree. With each input
+# first on the clock port's net, the offset from it to the registers behind the
+# mux is measured at the slow corner from the function mode's clocks: core_clk
+# up to the mux cell with scan_mode free, and from there the generated clock
+# that the mux output carries, from its master's arrival at the mux cell to
+# its registers' mean. The input is then fed, through buffers beside the tree
+# net, from the ungated net of the core tree whose arrival puts those
+# registers nearest the core registers' mean.
+proc feed_test_clock_inputs {held_test port_net buffer_master step} {
+  # the core registers' mean and the ungated tree nets' arrivals, with the
+  # inputs still held off: on the port's net they would load the root
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+  find_timing_paths -path_delay max -group_path_count 1
+  set times {}
+  dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] core_clk] {
+    lappend times [dict get $corners slow]
+  }
+  set core_mean [expr {[tcl::mathop::+ {*}$times] / [llength $times] * 1e12}]
+  set candidates {}
+  foreach net [branch_nets $port_net] {
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL"} {
+      lappend candidates [list $net [clock_at_pin_ps [odb_pin $driver] core_clk]]
+    }
+  }
+  # the offsets, with the inputs on the port's net
+  foreach iterm $held_test {
+    $iterm connect $port_net
+  }
+  estimate_parasitics -placement
+  set latencies [::clock_arrival::latencies [::clock_arrival::macros]]
+  set sources {}
+  foreach clock [all_clocks] {
+    foreach pin [get_property $clock sources] {
+      dict set sources [get_full_name $pin] [get_name $clock]
+    }
+  }
+  unset_case_analysis [get_ports scan_mode]
+  # arrivals are read only once timing has been brought up to date
+  find_timing_paths -path_delay max -group_path_count 1
+  set plans {}
+  foreach iterm $held_test {
+    set tap [clock_at_pin_ps [odb_pin $iterm] core_clk]
+    set cell [$iterm getInst]
+    set entry ""
+    set generated ""
+    for {set step_count 0} {$step_count < 4} {incr step_count} {
+      set out [$cell getFirstOutput]
+      set out_name [$cell getName]/[[$out getMTerm] getName]
+      if {[dict exists $sources $out_name]} {
+        set generated [dict get $sources $out_name]
+        break
+      }
+      set loads {}
+      foreach load [[$out getNet] getITerms] {
+        if {[$load isInputSignal]} {
+          lappend loads $load
+        }
+      }
+      if {[llength $loads] != 1} {
+        fail "test clock input [[$iterm getInst] getName] reaches no single mux cell"
+      }
+      set entry [lindex $loads 0]
+      set cell [$entry getInst]
+    }
+    if {$generated eq "" || $entry eq ""} {
+      fail "no generated clock behind test clock input [[$iterm getInst] getName]"
+    }
+    set into_mux [expr {[clock_at_pin_ps [odb_pin $entry] core_clk] - $tap}]
+    # the master's arrival at the mux cell: the input pin where another clock arrives
+    set master_arrival ""
+    foreach input [$cell getITerms] {
+      if {![$input isInputSignal] || [$input getNet] eq "NULL" || $input eq $entry} {
+        continue
+      }
+      set arrival [::clock_arrival::at_vertex [lindex [[odb_pin $input] vertices] 0] rise]
+      foreach clock [dict keys $arrival] {
+        if {$clock ne "core_clk" && $clock ne $generated && [dict exists $arrival $clock slow]} {
+          set master_arrival [expr {[dict get $arrival $clock slow] * 1e12}]
+        }
+      }
+    }
+    if {$master_arrival eq ""} {
+      fail "no master clock arrival at the test clock mux [$cell getName]"
+    }
+    if {![dict exists $latencies $generated]} {
+      fail "no registers on $generated"
+    }
+    set times {}
+    dict for {pin corners} [dict get $latencies $generated] {
+      lappend times [dict get $corners slow]
+    }
+    set domain_mean [expr {[tcl::mathop::+ {*}$times] / [llength $times] * 1e12}]
+    set offset [expr {$into_mux + $domain_mean - $master_arrival}]
+    set target [expr {$core_mean - $offset}]
+    set best ""
+    set best_error 1e12
+    foreach candidate $candidates {
+      lassign $candidate net arrival
+      for {set count 1} {$count <= 12} {incr count} {
+        set error [expr {abs($arrival + $count * $step - $target)}]
+        if {$error < $best_error} {
+          set best $net
+          set best_count $count
+          set best_error $error
+          set best_arrival $arrival
+        }
+      }
+    }
+    if {$best eq ""} {
+      fail "no core tree net for test clock input [[$iterm getInst] getName]"
+    }
+    lappend plans [list $iterm $best $best_count $offset $target $best_arrival]
+    puts [format "cts: test clock input %s: %d registers of %s, %.1f ps from the input to their mean; core mean %.1f ps; fed from %s (%.1f ps) through %d buffers" \
+      [[$iterm getInst] getName] [llength $times] $generated $offset $core_mean [$best getName] $best_arrival $best_count]
+  }
+  set_case_analysis 0 [get_ports scan_mode]
+  # The buffers are spread along the way from the tree net to the mux. Their
+  # wires make a step differ from the estimate, so the count is corrected
+  # from the measured arrival, up to three times.
+  set index 0
+  foreach plan $plans {
+    lassign $plan iterm net count offset target from
+    $iterm disconnect
+    set driver [$net getFirstOutput]
+    lassign [$driver getAvgXY] ok x y
+    lassign [$iterm getAvgXY] ok x1 y1
+    for {set attempt 0} {$attempt < 4} {incr attempt} {
+      set in_net $net
+      set made {}
+      for {set i 1} {$i <= $count} {incr i} {
+        set bx [expr {$x + ($x1 - $x) * $i / double($count)}]
+        set by [expr {$y + ($y1 - $y) * $i / double($count)}]
+        set in_net [new_clock_buffer $buffer_master test_clock_[incr index] $bx $by $in_net]
+        lappend made [$in_net getFirstOutput] $in_net
+      }
+      $iterm connect $in_net
+      estimate_parasitics -placement
+      find_timing_paths -path_delay max -group_path_count 1
+      set arrival [clock_at_pin_ps [odb_pin $iterm] core_clk]
+      set each [expr {max(($arrival - $from) / $count, 1.0)}]
+      set better [expr {max(1, min(16, $count + round(($target - $arrival) / $each)))}]
+      puts [format "cts: test clock input %s through %d buffers at %.1f ps, its registers' mean expected at %.1f ps against %.1f" \
+        [[$iterm getInst] getName] $count $arrival [expr {$arrival + $offset}] [expr {$target + $offset}]]
+      if {$better == $count || $attempt == 3} {
+        break
+      }
+      $iterm disconnect
+      foreach {buffer buffer_net} $made {
+        odb::dbInst_destroy [$buffer getInst]
+        odb::dbNet_destroy $buffer_net
+      }
+      set count $better
+    }
+  }
+}
+
+if {[llength $held_test]} {
+  feed_test_clock_inputs $held_test $clock_port_net $test_clock_buffer $test_clock_step
 }
 
 set_placement_padding -global -left 0 -right 0

@@ -29,6 +29,10 @@ set grid_check_args {-dont_require_terminals}
 
 # placement
 set place_density 0.55
+# One site beside each OA222x2 and OA22x2 (the read multiplexers): 94 of the
+# 141 markers left by detailed routing sat on OA222x2 cells in the western
+# spine (run record Top routed to GDS).
+set cell_padding {OA222x2_ASAP7_75t_* 1 OA22x2_ASAP7_75t_* 1}
 set signal_layers M2-M7
 set clock_layers M4-M7
 
@@ -53,6 +57,16 @@ set port_skew_buffer BUFx4_ASAP7_75t_SL
 set macro_clock_hookup arrival
 set macro_clock_buffer BUFx8_ASAP7_75t_SL
 set macro_clock_step 25
+# The test clock mux's core_clk input is fed after the tree, through buffers
+# of this master, so that the APB domain's registers sit at the core
+# registers' mean in shift and capture. Balanced as a sink by the tree
+# builder, the input took a line of delay buffers to the registers' full
+# insertion, and the APB domain's own tree came on top of it: in shift at SS
+# the APB domain's ungated registers read 869 ps against 508 ps for the
+# core's (tree stage of a development run), and the routed top's sign-off run
+# read hold misses of up to -366 ps in shift and capture.
+set test_clock_buffer BUFx8_ASAP7_75t_SL
+set test_clock_step 25
 # Leaf gates that the tree builder gave a subtree of their own can be moved
 # down to its leaf nets, one copy a leaf, so that each gate is clocked just
 # ahead of its registers and its enable keeps most of the cycle. Off: in the

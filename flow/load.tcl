@@ -163,6 +163,23 @@ proc setup_placement {} {
   global dont_use_cells signal_layers clock_layers
   set_dont_use [concat $dont_use_cells {SDF* ICG* DFFASRHQN*}]
   set_routing_layers -signal $signal_layers -clock $clock_layers
+  # cell_padding: {master pattern, sites each side} pairs of the level
+  if {[info exists ::cell_padding]} {
+    foreach {pattern sites} $::cell_padding {
+      set names {}
+      foreach lib [[ord::get_db] getLibs] {
+        foreach master [$lib getMasters] {
+          if {[string match $pattern [$master getName]]} {
+            lappend names [$master getName]
+          }
+        }
+      }
+      if {![llength $names]} {
+        fail "cell_padding: no master matches $pattern"
+      }
+      set_placement_padding -masters $names -left $sites -right $sites
+    }
+  }
 }
 
 # instance boxes for the layout picture
