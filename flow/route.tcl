@@ -12,7 +12,10 @@ estimate_parasitics -global_routing
 report_corners global_route $out/route_global_slack.txt
 
 # repair on global-route parasitics
-repair_design
+# Slew is repaired with a margin: the routed top's extracted wires read 112
+# pins over the 320 ps limit at SS (worst 461 ps, long nets from the chunk
+# queues to the slices' pins), where the global-route estimate had found 6.
+repair_design -slew_margin 25 -cap_margin 10
 repair_timing -setup -setup_margin $setup_margin -sequence "unbuffer,sizeup,swap,buffer,vt_swap"
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 40
 # Hold buffers lengthen some setup paths again: in a repeat of this stage on
