@@ -107,7 +107,7 @@ $(BUILD)/$(1)/route.odb: $(BUILD)/$(1)/route.stamp
 	@cat $(BUILD)/$(1)/route_global_slack.txt $(BUILD)/$(1)/route_repaired_slack.txt
 	@grep "Number of violations" $(BUILD)/$(1)/route.log | tail -1
 
-$(BUILD)/$(1)/eco.stamp: $(BUILD)/$(1)/route.odb flow/eco.tcl $(BACKEND) constraints/$(1).sdc $$($(1)_SETTINGS) FORCE
+$(BUILD)/$(1)/eco.stamp: $(BUILD)/$(1)/route.odb flow/eco.tcl flow/extract.tcl $(BACKEND) constraints/$(1).sdc $$($(1)_SETTINGS) FORCE
 	$$(stamp)
 $(BUILD)/$(1)/eco.odb: $(BUILD)/$(1)/eco.stamp
 	$$(call run_tool,$(1),eco,env $$($(1)_ENV) IN_DB=$(BUILD)/$(1)/route.odb $$($(1)_OPENROAD) flow/eco.tcl)
