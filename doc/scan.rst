@@ -230,8 +230,16 @@ Open items
 
 - The APB flip-flops hang on their own tree below the test clock mux, which is
   balanced in mode ``func`` only, where the flow takes no hold between the two
-  domains. Hold at the one place where a chain changes tree must be checked in
-  mode ``shift`` and repaired there.
+  domains. The tree builder used to balance the mux's ``core_clk`` input as a
+  sink, to the registers' full insertion, so that in ``shift`` and
+  ``capture`` the APB tree came on top of it (869 ps at SS against the core's
+  508 ps in a development run of the tree stage; hold down to -366 ps in the
+  routed top's sign-off run). The tree stage now holds that input off the tree
+  builder and feeds it afterwards, through a few buffers, from the core tree
+  net whose arrival puts the APB registers at the core registers' mean
+  (``feed_test_clock_inputs`` in ``flow/cts.tcl``). Hold where a chain
+  changes tree is still repaired in ``func`` only and judged by sign-off in
+  ``shift``.
 - At the top the bands are columns of the spine and the channels, and every
   segment starts and ends at the same end of its column. The figures of the
   table above are from the earlier order, with the segment ahead of the

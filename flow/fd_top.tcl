@@ -81,6 +81,13 @@ set hold_margin 5
 
 # routing
 set route_adjustment 0.25
+# In a development run of the route stage, legalization and the incremental
+# route after the repairs took setup at SS from +5.1 to -42.3 ps (scan_out[0],
+# then -18.1 ps on the split queue's write data and the crossbar's credit
+# counters): setup is repaired once more after them. On that database (-38.7
+# ps with a fresh global route) the second repair and legalization reached
+# -3.4 ps at SS.
+set route_setup_after_legalize 1
 # Detailed routing stops after pass 4 (passes count from 0). In the first top
 # route the later passes (the router's guide-tile passes) took 57 and 47
 # minutes each, nearly all of it in one worker, for 90 -> 45 -> 33 violations,

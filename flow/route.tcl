@@ -29,6 +29,17 @@ global_route -end_incremental -congestion_report_file $out/route_congestion_repa
 estimate_parasitics -global_routing
 report_corners repaired $out/route_repaired_slack.txt
 
+# A level may repair setup once more after legalization and the incremental
+# route (route_setup_after_legalize), and legalize again.
+if {[info exists route_setup_after_legalize] && $route_setup_after_legalize} {
+  repair_timing -setup -setup_margin $setup_margin -sequence "unbuffer,sizeup,swap,buffer,vt_swap"
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $out/route_congestion_repaired_again.rpt
+  estimate_parasitics -global_routing
+  report_corners repaired_again $out/route_repaired_again_slack.txt
+}
+
 # ASAP7's technology LEF has no antenna rules, so this is expected to find none
 if {[check_antennas]} {
   repair_antennas
