@@ -54,5 +54,9 @@ set hold_margin 15
 
 # routing
 set route_adjustment 0.25
+# Legalization and the incremental route after the repairs took the slice's
+# setup at SS from +5.2 to -36.1 ps in the route stage (worst on an engine
+# queue's write data): setup is repaired once more after them.
+set route_setup_after_legalize 1
 set fill_cells {DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx2_ASAP7_75t_R
   DECAPx1_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
