@@ -19,7 +19,8 @@ report_clock_tree route $out/eco_route_clock.txt
 report_checks -path_delay max -scenes slow -group_path_count 20 -format end > $out/eco_ends.txt
 report_checks -path_delay min -scenes fast -group_path_count 20 -format end >> $out/eco_ends.txt
 
-# Hold round on the extracted layout. repair_timing does not serve here: on a
+# Hold round on the extracted layout, for endpoints under eco_hold_margin ps
+# at FF (0 unless a level sets it). repair_timing does not serve here: on a
 # routed database it stopped three ways in this OpenROAD (RSZ-0074 with an
 # incremental global route, EST-0104 with estimated and extracted parasitics
 # mixed, and a segmentation fault in swapMaster's global-route callback). Each
@@ -29,7 +30,7 @@ report_checks -path_delay min -scenes fast -group_path_count 20 -format end >> $
 # estimate for the buffer with a light load; the round's result is extracted
 # and reported again below.
 if {![info exists eco_hold_margin]} {
-  set eco_hold_margin 5
+  set eco_hold_margin 0
 }
 if {![info exists eco_hold_buffer]} {
   set eco_hold_buffer BUFx2_ASAP7_75t_R
@@ -83,8 +84,20 @@ if {![llength $plans]} {
   exit 0
 }
 
+# The fill is put back where it was after the new cells are legalized, so
+# that the routed wires keep the cells they were routed against; placed anew,
+# decap cells landed under existing M1 wires (749 markers after the router's
+# first pass in a trial on the routed slice).
+set fill_cells_before {}
+foreach inst [[block] getInsts] {
+  if {[string match FILLER_* [$inst getName]]} {
+    lassign [$inst getLocation] x y
+    lappend fill_cells_before [list [$inst getName] [[$inst getMaster] getName] $x $y [$inst getOrient]]
+    odb::dbInst_destroy $inst
+  }
+}
+
 # Incremental global routing follows every change from here on.
-remove_fillers
 global_route -start_incremental
 set index 0
 set touched {}
@@ -125,7 +138,60 @@ foreach name [dict keys $touched] {
 }
 global_route -end_incremental -congestion_report_file $out/eco_congestion.rpt
 
-filler_placement [fill_masters]
+# the new cells' boxes, by row
+set new_boxes {}
+foreach inst [[block] getInsts] {
+  if {[string match eco_hold_* [$inst getName]]} {
+    set box [$inst getBBox]
+    dict lappend new_boxes [$box yMin] $box
+  }
+}
+proc overlaps_any {x0 y0 x1 y1 boxes} {
+  foreach other $boxes {
+    if {$x0 < [$other xMax] && [$other xMin] < $x1 && $y0 < [$other yMax] && [$other yMin] < $y1} {
+      return 1
+    }
+  }
+  return 0
+}
+# A fill cell that a new cell overlaps gives way to one-site filler cells of
+# its own flavour on the sites that the new cells leave free; filler cells
+# have no metal but the rails.
+set restored 0
+set split 0
+set site_fill_index 0
+foreach fill $fill_cells_before {
+  lassign $fill name master x y orient
+  set inst [odb::dbInst_create [block] [[ord::get_db] findMaster $master] $name]
+  $inst setOrient $orient
+  $inst setLocation $x $y
+  set box [$inst getBBox]
+  set x0 [$box xMin]
+  set x1 [$box xMax]
+  set y0 [$box yMin]
+  set y1 [$box yMax]
+  set row_boxes [expr {[dict exists $new_boxes $y0] ? [dict get $new_boxes $y0] : {}}]
+  if {![overlaps_any $x0 $y0 $x1 $y1 $row_boxes]} {
+    $inst setPlacementStatus PLACED
+    incr restored
+    continue
+  }
+  odb::dbInst_destroy $inst
+  incr split
+  regexp {_ASAP7_75t_([A-Z]+)$} $master -> flavour
+  set site_master [[ord::get_db] findMaster FILLERxp5_ASAP7_75t_$flavour]
+  set site_width [$site_master getWidth]
+  for {set sx $x0} {$sx + $site_width <= $x1} {incr sx $site_width} {
+    if {[overlaps_any $sx $y0 [expr {$sx + $site_width}] $y1 $row_boxes]} {
+      continue
+    }
+    set site_fill [odb::dbInst_create [block] $site_master ECO_FILLER_[incr site_fill_index]]
+    $site_fill setOrient $orient
+    $site_fill setLocation $sx $y0
+    $site_fill setPlacementStatus PLACED
+  }
+}
+puts "eco: [llength $fill_cells_before] fill cells before, $restored put back, $split split into $site_fill_index one-site filler cells"
 check_placement -verbose
 global_connect
 check_supplies

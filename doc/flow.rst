@@ -1,0 +1,119 @@
+Back-end flow
+=============
+
+The flow is a chain of Yosys and OpenROAD stages under ``make``, one script a
+stage in ``flow/``, with the settings of each level in ``flow/fd_slice.tcl``
+and ``flow/fd_top.tcl``. Each stage reads the database of the stage before and
+writes its own under ``build/LEVEL/``, with its reports beside it. A stage
+runs again when the content of one of its inputs changes (a stamp holds the
+hash of the inputs), not when only their dates do. The top is built on the
+routed slice's views (LEF and one Liberty file a corner).
+
+OpenROAD reads a stage's script as it goes: a route run whose script was
+edited during the run failed after two hours of detailed routing, at its last
+lines, on a command cut in two (``_antennas``), and its database was lost.
+Flow scripts are not edited while a stage runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Script
+     - Does
+   * - synth
+     - ``synth.tcl``
+     - Yosys with ``read_slang``: clock gates by ``clockgate``, flops on the
+       scan-ready masters, ABC against the period; a clock gate whose enable
+       folded to a constant 1 is replaced by a wire (``clock_gate_map.v``),
+       since OpenSTA passes no clock edge through it
+   * - scan
+     - ``scan_replace.tcl``
+     - flops to scan flops, clock gates' test enable to ``scan_en``
+   * - floorplan, pdn
+     - ``floorplan.tcl``, ``pdn.tcl``, ``LEVEL_macros.tcl``, ``LEVEL_grid.tcl``
+     - outline, macros, pins, rows and taps; the power grid, and at the top the
+       bump points for the drop analysis and sign-off
+   * - global, place
+     - ``global_place.tcl``, ``place.tcl``
+     - timing-driven global placement, repair, legalization; a level may pad
+       masters (``cell_padding``: the top's OA222x2 and OA22x2 read
+       multiplexers get one site each side)
+   * - stitch
+     - ``scan_stitch.tcl``
+     - eight chains by location (``doc/scan.rst``)
+   * - cts
+     - ``cts.tcl``
+     - see below
+   * - route
+     - ``route.tcl``
+     - see below
+   * - eco
+     - ``eco.tcl``
+     - see below
+   * - final, gds, views
+     - ``final.tcl``, ``gds.py``, ``abstract.tcl``
+     - checks, DEF, netlist, SPEF, reports as sign-off reads the layout; GDS;
+       the slice's LEF and Liberty views, one corner a session
+
+Clock tree stage
+----------------
+
+Macro clock pins, the slices' clock pins at the top and the test clock mux's
+``core_clk`` input are held off the tree builder. After the tree:
+
+- each SRAM's clock pins get a buffer of their own, fed from the net of their
+  branch whose arrival plus one buffer step is nearest the branch's
+  registers (both levels);
+- the slices' clock pins are driven from the root, and registers clocked well
+  ahead of the latest are trimmed one buffer a round (top);
+- the test clock mux's ``core_clk`` input is fed, through a few buffers, from
+  the ungated core tree net whose arrival puts the APB registers at the core
+  registers' mean. The offset from the mux input to those registers is
+  measured in function mode (``core_clk`` up to the mux cell with
+  ``scan_mode`` free, then ``apb_clk`` from the mux output to its registers'
+  mean), and the buffer count is corrected from the measured arrival. In shift
+  and capture the APB domain then sits with the core's registers instead of a
+  whole APB tree behind them.
+
+Repair at both corners follows: design rules, setup, port skew buffers for
+registers that an input port reaches late, hold, and setup again.
+
+Route stage
+-----------
+
+Global route, then repair on its parasitics: design rules with a 25% slew
+margin (the extracted wires of the routed top read 112 slew misses at SS
+where global route had found 6), setup, hold, and setup again, since hold
+buffers lengthen some setup paths. Legalization and the incremental route
+follow. A level may repair setup once more after them
+(``route_setup_after_legalize``), since legalization took setup at SS from
++5.2 to -36.1 ps on the slice and from +5.1 to -42.3 ps on a development
+route of the top. Fill goes in ahead of detailed routing. A level may cap the
+router's passes (``detail_route_end_iter``; the top stops after pass 4).
+
+ECO stage
+---------
+
+A hold round on the routed database with extracted parasitics at both
+corners. ``repair_timing`` does not serve on a routed database in this
+OpenROAD (it stopped with RSZ-0074 under an incremental global route, with
+EST-0104 on mixed parasitics, and with a segmentation fault in swapMaster's
+global-route callback), so the round is scripted:
+
+- extraction runs in a session of its own (``extract.tcl``), since
+  ``extract_parasitics`` drops the router's patches from the database in
+  memory;
+- each endpoint whose hold slack at FF is under ``eco_hold_margin`` (0 ps
+  unless a level sets it) gets a chain of buffers in front of its pin, as many as its slack needs at an estimated
+  9 ps each, and fewer where its setup slack at SS would not bear 18 ps each;
+  ports are left out;
+- only the new cells move: every other instance is locked while the rows are
+  legalized;
+- the fill goes back where it was, and a fill cell that a new cell overlaps
+  gives way to one-site filler cells of its flavour on the free sites, so
+  that the routed wires keep the cells they were routed against;
+- the nets that lost a load are unrouted, the incremental global route and
+  detailed routing follow, and the result is extracted and reported again
+  (``eco_slack.txt``).
+
+With no endpoint to mend, the routed database passes unchanged.

@@ -1,0 +1,82 @@
+Slice rebuilt, test clock feed and route repairs
+================================================
+
+This pass takes the fixes found by the top's first sign-off run into the
+flow, rebuilds the slice from its present RTL (input register at the slice
+boundary) and grid (the engine queues' own M5 straps), and tries the top's
+changes in development runs on the previous slice views. The top itself was
+not rebuilt: the slice's route had to be run again (below), and the top's
+run takes about three and a half hours after it.
+
+Flow changes
+------------
+
+- Tree stage: the test clock mux's ``core_clk`` input is held off the tree
+  builder and fed after the tree from the ungated core tree net whose arrival
+  puts the APB registers at the core registers' mean (``doc/flow.rst``).
+- Route stage: slew repair with a 25% margin; setup repaired again after hold
+  repair; a level may repair setup once more after legalization and the
+  incremental route (both levels do).
+- ECO stage: a scripted hold round on the extracted routed database.
+- Placement: the top pads its OA222x2 and OA22x2 cells by one site a side.
+- Slice: each SRAM's clock pins get a buffer of their own at their branch's
+  mean arrival; hold is repaired to 15 ps.
+
+Test clock feed (top, development runs)
+---------------------------------------
+
+On the tree-stage database of the development run with the gate fix (run
+record Top routed to GDS), timed in shift at SS with the slow corner alone:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ungated registers
+     - Before (mean, ps)
+     - With the feed (mean, ps)
+   * - core, 239
+     - 507.5
+     - 507.5
+   * - APB, 39
+     - 869.4
+     - 468.1
+
+Only ungated registers are counted there, since OpenSTA passes no edge through
+a clock gate whose test enable is held at 1. In function mode the feed
+measured 234.3 ps from the mux input to the mean of all 153 APB registers,
+and the first estimate of seven buffers put that mean at 510.5 ps against
+the core registers' 509.8 ps. In the development run of the whole tree stage
+(below) it chose four buffers from ``delaynet_85_core_clk`` and expected
+504.8 ps against 513.7 ps. The line of delay buffers that the tree builder
+had built to the mux input is gone.
+
+Top, development run through global route
+-----------------------------------------
+
+From the gate-fixed netlist's grid (development run of run record Top routed
+to GDS) on the previous slice views, with the present flow, 5 threads:
+
+- placement: 59,043 um2, 71%; with the padding no OA222x2 abuts a logic cell
+  on its left, against 830 of 2,697 without it;
+- tree stage::
+
+    cts slow setup_wns 3.6 setup_tns 0.0 hold_wns 12.7 hold_tns 0.0
+    cts fast setup_wns 161.9 setup_tns 0.0 hold_wns -5.7 hold_tns -16.8
+    cts slow registers 6814 insertion_max 527.1 insertion_min 489.8 skew 37.3 mean 509.8
+    cts slow hierarchy insertion_max 588.1 insertion_min 489.8 skew 98.4
+
+  with 5,424 hold buffers; before repair the worst hold endpoint was an
+  ingress entry fed from an update port (-76 ps at FF);
+- global route: no overflow, 17.4% of the resources; repair::
+
+    global_route slow setup_wns -64.9 setup_tns -2974.3 hold_wns 1.7 hold_tns 0.0
+    repaired slow setup_wns -42.3 setup_tns -358.2 hold_wns 9.2 hold_tns 0.0
+    repaired fast setup_wns 120.8 setup_tns 0.0 hold_wns -10.6 hold_tns -167.2
+
+  Setup repair had reached +5.1 ps before legalization and the incremental
+  route; the worst endpoints after them were ``scan_out[0]`` (-42.3 ps, a
+  chain end at the spine's east end driving the west edge's port through
+  repeaters) and then the split queue's write data and the crossbar's credit
+  counters (-18.1 to -6.8 ps). On that database, with a fresh global route
+  (-38.7 ps), one more setup repair with legalization reached -3.4 ps at SS.
+  That is the route stage's ``route_setup_after_legalize``.
