@@ -104,9 +104,9 @@ global-route callback), so the round is scripted:
   ``extract_parasitics`` drops the router's patches from the database in
   memory;
 - each endpoint whose hold slack at FF is under ``eco_hold_margin`` (0 ps
-  unless a level sets it) gets a chain of buffers in front of its pin, as many as its slack needs at an estimated
-  9 ps each, and fewer where its setup slack at SS would not bear 18 ps each;
-  ports are left out;
+  unless a level sets it) gets a chain of buffers in front of its pin, as
+  many as its slack needs at an estimated 9 ps each, and fewer where its
+  setup slack at SS would not bear 18 ps each; ports are left out;
 - only the new cells move: every other instance is locked while the rows are
   legalized;
 - the fill goes back where it was, and a fill cell that a new cell overlaps
