@@ -12,7 +12,8 @@ routed slice's views (LEF and one Liberty file a corner).
 OpenROAD reads a stage's script as it goes: a route run whose script was
 edited during the run failed after two hours of detailed routing, at its last
 lines, on a command cut in two (``_antennas``), and its database was lost.
-Flow scripts are not edited while a stage runs.
+A script is therefore never edited in place while a stage may read it; a new
+file renamed over the old one leaves a running stage reading the old.
 
 .. list-table::
    :header-rows: 1
