@@ -80,3 +80,33 @@ to GDS) on the previous slice views, with the present flow, 5 threads:
   counters (-18.1 to -6.8 ps). On that database, with a fresh global route
   (-38.7 ps), one more setup repair with legalization reached -3.4 ps at SS.
   That is the route stage's ``route_setup_after_legalize``.
+
+Detailed routing of that database (first pass only) ran at 4 threads beside
+the slice's route. It was stopped at 80% of the first pass with 15,717
+markers, to give the slice's route the cores; the top's first pass in run
+record Top routed to GDS ended at 24,314 without the padding, the test clock
+feed and the present repairs. Where the markers lie was not read.
+
+ECO round (trial on the previous routed slice)
+----------------------------------------------
+
+On the routed slice of run record Top back end, first pass (hold -1.3 ps at
+FF), with a margin of 5 ps, the round found 19 endpoints and added 19
+buffers; 28 of 31,346 fill cells gave way to 48 one-site filler cells and
+the rest went back where they were. The router's first pass then read 749
+markers, as many as in an earlier trial that placed the fill anew, so the
+fill is not their cause. The trial was stopped in the second pass (3
+threads, 80 minutes in) to give the slice's route the cores: the round's
+convergence, its time and its slack after extraction are not known. The
+stage's margin is now 0 ps, so that it runs only on real misses.
+
+Slice route lost once
+---------------------
+
+The slice's first route of this pass ran detailed routing to 0 markers in
+1 h 57 min at 10 threads, and then stopped on ``invalid command name
+"_antennas"``: ``route.tcl`` had been edited in place during the run, and
+OpenROAD reads a script as it goes. The database was not written. The route
+was run again from synthesis (the slice's settings had changed meanwhile),
+with setup repaired once more after legalization, which the first route had
+shown to be needed (+5.2 ps before legalization, -36.1 ps after it).
