@@ -110,3 +110,39 @@ OpenROAD reads a script as it goes. The database was not written. The route
 was run again from synthesis (the slice's settings had changed meanwhile),
 with setup repaired once more after legalization, which the first route had
 shown to be needed (+5.2 ps before legalization, -36.1 ps after it).
+
+Slice rebuilt
+-------------
+
+``make slice THREADS=10`` at ``296e5bb`` (the route stage's second run of
+this pass), 2 h 40 min in all, of which 2 h 15 min in the route stage:
+
+- synthesis: 18,594 logic cells, 6,042 flops, 12 macros;
+- tree stage: each SRAM on a buffer of its own at its branch's mean::
+
+    cts slow setup_wns 6.3 setup_tns 0.0 hold_wns 41.7 hold_tns 0.0
+    cts fast setup_wns 193.5 setup_tns 0.0 hold_wns 12.0 hold_tns 0.0
+    cts slow registers 6042 insertion_max 440.4 insertion_min 349.4 skew 91.0 mean 379.4
+
+- route stage::
+
+    global_route slow setup_wns -36.0 setup_tns -2142.7 hold_wns 29.9 hold_tns 0.0
+    repaired slow setup_wns -30.8 setup_tns -79.0 hold_wns 31.4 hold_tns 0.0
+    repaired_again slow setup_wns 4.2 setup_tns 0.0 hold_wns 31.4 hold_tns 0.0
+    repaired_again fast setup_wns 175.9 setup_tns 0.0 hold_wns 5.3 hold_tns 0.0
+
+  Detailed routing went 14,364 / 2,515 / 1,943 / 75 / 9 / 9 / 0 markers
+  over seven passes;
+- ECO stage: no hold miss on the extracted database, so no change (3 setup
+  endpoints open);
+- final stage, extracted at both corners::
+
+    final slow setup_wns -10.0 setup_tns -15.7 hold_wns 33.9 hold_tns 0.0
+    final fast setup_wns 185.9 setup_tns 0.0 hold_wns 8.9 hold_tns 0.0
+    final slow registers 6042 insertion_max 431.8 insertion_min 340.0 skew 91.8 mean 368.4
+
+  The setup misses are ``u_bist.g_bank[4].u_march.active_reg/D`` (-10.0
+  ps), the enable of bank 3's clock gate (-4.6 ps) and bank 6's survivor
+  word bit 50 (-1.0 ps). No slew or capacitance miss. Cell area 8,911 um2,
+  71% of the core with the macros. The routed slice is
+  ``doc/images/fd_slice_routed.png`` (``make slice-image``).

@@ -18,17 +18,17 @@ The routed top, M3 to M7, with the four slices and the spine between them
 ## Targets and results
 
 Figures name their runs. The bench figures are from the RTL of this
-revision (`signoff run --only design,bench`). The layout figures are from
-the RTL before the slice's input register (commit `32a05fd` and earlier):
-the slice's back end and sign-off run (`make slice` at `87caf01`, sign-off
-at `905d2fa`, run record Top back end, first pass), the top's back end to GDS
-and its sign-off run (`make top THREADS=14` and `signoff run` at `32a05fd`,
-run record Top routed to GDS), both runs recorded in `runs/signoff.csv`, and
-the own checks of `make signoff` on those final netlists. Power, gating and
-drop figures marked placed come from the placed netlists (run records Power
-and clock gating from the bench's activity, and Static IR drop on the placed
-grids). Figures that rest on the typical-only SRAM views, placed netlists or
-estimated parasitics are estimates. Nothing is signed off.
+revision (`signoff run --only design,bench`). The slice's layout figures are
+from its rebuild on this RTL (the input register at the slice boundary) and
+grid: `make slice THREADS=10` at `296e5bb` and the sign-off run on it (run
+record Slice rebuilt, test clock feed and route repairs). The top's layout
+figures are still from the RTL and flow before (`make top THREADS=14` and
+`signoff run` at `32a05fd`, run record Top routed to GDS), and so are the own
+checks of `make signoff`, which read both levels' final netlists. Power,
+gating and drop figures marked placed come from the placed netlists (run
+records Power and clock gating from the bench's activity, and Static IR drop
+on the placed grids). Figures that rest on the typical-only SRAM views,
+placed netlists or estimated parasitics are estimates. Nothing is signed off.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -36,10 +36,10 @@ estimated parasitics are estimates. Nothing is signed off.
 | Update port to engine queue, uncontended | at most 8 cycles | 8 | bench run `latency` |
 | Slice size | 24,000 cells | 24,650 cells, buffers and ties aside, at depth 5 | `make slice-synth` |
 | Top size | 16,000 cells | 25,912 (four-entry ingress buffers and held candidate words, about 2,050 flip-flops) | `make top-synth` |
-| Clock, 833 ps at SS | WNS 0 | slice routed: setup -20.8 ps (74 endpoints), hold -1.3 ps at FF (one scan hop); top routed: setup -486.3 ps, hold -354.1 ps at SS, both from 135 crossbar registers behind two clock gates with a constant enable, which the flow left untimed (the flow's own final report read -34.4 ps and -5.6 ps) | slice and top sign-off runs, run record Top routed to GDS |
+| Clock, 833 ps at SS | WNS 0 | slice routed (flow's final report): setup -10.0 ps (3 endpoints: a BIST march register, a bank clock gate's enable, a survivor word), hold +8.9 ps at FF; top routed, RTL and flow before: setup -486.3 ps, hold -354.1 ps at SS, from 135 crossbar registers behind two clock gates with a constant enable, which the flow left untimed (synthesis now replaces such gates by a wire; not rebuilt) | slice: `make slice` at `296e5bb`, run record Slice rebuilt, test clock feed and route repairs; top: sign-off run, run record Top routed to GDS |
 | Sign-off of the slice | SIGNOFF PASS | OPEN: 25 checks pass (drc, lvs, routing, equiv, rtl, gatesim, coverage, mutants, power 61.9 mW, record among them); slack, ir (0.75% against the slice's 0.5%) and clocks (port skew 47.8 ps, clock slew at TT) are open | `signoff run signoff/fd_slice.toml` at `905d2fa`, run record Top back end, first pass |
 | Sign-off of the top | SIGNOFF PASS | OPEN: 23 checks pass (equiv, rtl, gatesim, bench, coverage, mutants, crossings, clocks, sdc, power 308.6 mW and record among them); slack, routing, drc and lvs (141 routing markers left after the router's fourth pass, 10 shorts), electrical (112 slew misses at SS), ir (3.31% against the top's 1.9%, 2.61% once the bump points were brought up to date) and levels are open. The recorded run read FAIL, since no pending row named the top yet | `signoff run signoff/fd_top.toml` at `32a05fd` (recorded), then again with the rows (`--out build/signoff/fd_top_open`), run record Top routed to GDS |
-| Skew and insertion delay across the hierarchy | 100 ps and 595 ps | 180.1 to 833.4 ps at SS (653.4 ps): the late end is the 135 crossbar registers that the flow left unclocked, the early end the APB domain's registers, which the check counts under `core_clk` through the test clock mux; the other registers and macros span 446.5 to 571.7 ps; port registers 50.0 ps from their mean (41.6 allowed); slice alone 83.4 ps and 335.5 to 419.0 ps | `make signoff` own check `clock_tree` on the final netlists and SPEF, run record Top routed to GDS |
+| Skew and insertion delay across the hierarchy | 100 ps and 595 ps | 180.1 to 833.4 ps at SS (653.4 ps): the late end is the 135 crossbar registers that the flow left unclocked, the early end the APB domain's registers, which the check counts under `core_clk` through the test clock mux; the other registers and macros span 446.5 to 571.7 ps; port registers 50.0 ps from their mean (41.6 allowed); slice alone, rebuilt: 91.8 ps and 340.0 to 431.8 ps (flow's final report) | `make signoff` own check `clock_tree` on the final netlists and SPEF, run record Top routed to GDS |
 | Coverage | 90% of lines and branches | top 100% and 99.8%, slice 100% and 100% | `signoff run --only coverage` |
 | Floorplan | slices at most 1.5:1, 53% starting utilization, channels at most 12 um | slice 116.1 x 112.86 um at 52.9%, top 264.06 x 318.33 um (1.21 to 1, above the floorplan check's 1.15 for near square, since the spine needs 72.09 um for its east-west routing), channel 11.772 um | `flow/check_floorplan.tcl` |
 | SLVT share | at most 32% of instances | slice 0%, top 12.15%, chip 2.98% (final netlists) | `make signoff` own check `slvt_share` |
@@ -59,32 +59,34 @@ logic no longer starts from a port with half the period (setup -20.8 ps at
 SS, run record First back-end pass). The update-to-queue latency is now 8
 cycles, the specification's bound, and the bench passes at both levels.
 
-Both levels have been taken to GDS and judged in full by `signoff run`, on
-the RTL before that change. The slice is SIGNOFF OPEN. The top's run ended
-FAIL because its misses were not yet listed. With the rows added to
-`signoff/pending`, a second run on the same database reads OPEN. The
-top's sign-off timing is far from the flow's own (setup -486.3 against -34.4
-ps), because two clock gates had an enable folded to a constant 1, which
-OpenSTA treats as passing no clock, so the flow never timed the 135 crossbar
-registers behind them. Synthesis now replaces such a gate by a wire. That
-change, the slice's input register and the slice's new grid for the engine
-queues (sign-off's drop 0.27% against 0.75% with the grid swapped into the
-routed slice) have not been through the full back end yet. The gate fix has
-been taken through the top's tree stage in a development run, where the 135
-registers are clocked and setup after the tree is +4.5 ps.
+The slice has been rebuilt to GDS on this RTL and on its new grid (the engine
+queues' own M5 straps), with the flow's present repairs: its final report
+reads setup -10.0 ps at SS on 3 endpoints and hold +8.9 ps at FF, against
+-20.8 ps and -1.3 ps before. Its sign-off run is in the table above.
 
-Open, in `signoff/pending`:
+The top has not been rebuilt since its first sign-off run (`32a05fd`). The
+flow changes that its run called for are in, and tried in development runs
+on the previous slice views (run record Slice rebuilt, test clock feed and
+route repairs):
 
-- the top's timing, with the gate fix, and its hold and removal in the test
-  modes, where the APB registers take `core_clk` through the test clock mux
-- the top's 141 routing markers in the western spine, where the clock's
-  entry and delay line, clock gates gathered by the tree builder and the
-  crossbar's read multiplexers meet (run record Top routed to GDS)
-- the clock tree across the hierarchy, drop at both levels, the slew of the
-  chunk words across the spine, and the two-of-eight run's power on the final
-  netlists (48.47% of full load against 45%)
-- the slice's hold (-1.3 ps), port skew and clock slew at TT
-- an ECO stage that repairs, and the top's aspect ratio of 1.21
+- synthesis replaces a clock gate whose enable folded to a constant 1 by a
+  wire, so that the 135 crossbar registers behind two such gates are timed;
+- the tree stage feeds the test clock mux's `core_clk` input after the tree,
+  from the core tree net that puts the APB registers at the core registers'
+  mean: in shift at SS the APB domain's ungated registers read 468.1 ps
+  against the core's 507.5 ps, where they read 869.4 ps;
+- the route stage repairs slew with a margin, setup after hold repair and
+  setup once more after legalization (-3.4 ps at SS at global route, from
+  -42.3 ps);
+- the top's OA222x2 and OA22x2 read multiplexers are padded by one site, where
+  most of its routing markers sat;
+- the ECO stage mends hold misses on the routed database (`doc/flow.rst`);
+  its one trial was stopped before the router converged.
+
+Open, in `signoff/pending`: the top's rebuild and everything its first run
+read (timing, routing markers, slew, drop, the clock tree across the
+hierarchy, the two-of-eight power), the slice's remaining misses, the ECO
+round's convergence, and the top's aspect ratio of 1.21.
 
 ## Layout of the repository
 
@@ -97,7 +99,7 @@ Open, in `signoff/pending`:
 | `constraints/` | SDC of each level, modes `func`, `shift` and `capture` |
 | `flow/` | Yosys and OpenROAD stage scripts and the settings of each level |
 | `designs/`, `signoff/` | design descriptions and sign-off configurations; `signoff/*.limits.toml` are the specification's locked limits |
-| `doc/` | specification, interface, floorplan, constraints, testbench, models and design review |
+| `doc/` | specification, interface, floorplan, constraints, back-end flow, scan, sign-off, integration, testbench, models and design review |
 | `runs/` | the table of runs and a record of each run that decided something |
 | `mk/` | make files of the scan, power, sign-off and CI checks |
 | `tests/` | the test command, the scan shift test, the power and own sign-off checks, and the inputs that each check is seen to fail on |
