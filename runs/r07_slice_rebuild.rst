@@ -115,7 +115,7 @@ Slice rebuilt
 -------------
 
 ``make slice THREADS=10`` at ``296e5bb`` (the route stage's second run of
-this pass), 2 h 40 min in all, of which 2 h 15 min in the route stage:
+this pass), 2 h 34 min in all, of which 2 h 15 min in the route stage:
 
 - synthesis: 18,594 logic cells, 6,042 flops, 12 macros;
 - tree stage: each SRAM on a buffer of its own at its branch's mean::
