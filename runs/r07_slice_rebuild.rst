@@ -146,3 +146,26 @@ this pass), 2 h 34 min in all, of which 2 h 15 min in the route stage:
   word bit 50 (-1.0 ps). No slew or capacitance miss. Cell area 8,911 um2,
   71% of the core with the macros. The routed slice is
   ``doc/images/fd_slice_routed.png`` (``make slice-image``).
+
+Sign-off of the rebuilt slice
+-----------------------------
+
+``signoff run signoff/fd_slice.toml -j 12 --record`` read the final stage in
+about 16 minutes, beside a CI run, and wrote its figures to ``signoff.csv``.
+24 checks passed, among them drc, lvs, routing, equiv, rtl, gatesim,
+coverage, mutants, electrical, power (61.51 mW at TT on the workload run)
+and ir, now 0.34% on VDD and 0.27% on VSS against the slice's 0.5% share
+(worst at a leaf clock buffer and at engine queue 1's macro). Clock slew at
+TT is 38.4 ps against 60 on every register clock pin. The verdict was FAIL,
+because three pending rows named misses that no longer fail (hold at FF, ir,
+clock slew at TT); the rows were removed. Still missed:
+
+- setup at SS: -10.0 ps on 3 of 12,890 endpoints, worst
+  ``u_clocks.reset_reg`` to ``u_bist.g_bank[4].u_march.active_reg``, as in
+  the flow's final report;
+- port skew: ``u_clocks.root_enable_reg`` at 431.8 ps against the port
+  registers' mean of 368.4 ps at SS (63.4 ps, 47.3 ps at TT, against 41.65);
+  it is the slice's latest register, and the only port register over.
+
+The same database was judged again with the rows brought up to date
+(``--out build/signoff/fd_slice_open``): SLICE_OPEN_RESULT.

@@ -37,7 +37,7 @@ placed netlists or estimated parasitics are estimates. Nothing is signed off.
 | Slice size | 24,000 cells | 24,650 cells, buffers and ties aside, at depth 5 | `make slice-synth` |
 | Top size | 16,000 cells | 25,912 (four-entry ingress buffers and held candidate words, about 2,050 flip-flops) | `make top-synth` |
 | Clock, 833 ps at SS | WNS 0 | slice routed (flow's final report): setup -10.0 ps (3 endpoints: a BIST march register, a bank clock gate's enable, a survivor word), hold +8.9 ps at FF; top routed, RTL and flow before: setup -486.3 ps, hold -354.1 ps at SS, from 135 crossbar registers behind two clock gates with a constant enable, which the flow left untimed (synthesis now replaces such gates by a wire; not rebuilt) | slice: `make slice` at `296e5bb`, run record Slice rebuilt, test clock feed and route repairs; top: sign-off run, run record Top routed to GDS |
-| Sign-off of the slice | SIGNOFF PASS | OPEN: 25 checks pass (drc, lvs, routing, equiv, rtl, gatesim, coverage, mutants, power 61.9 mW, record among them); slack, ir (0.75% against the slice's 0.5%) and clocks (port skew 47.8 ps, clock slew at TT) are open | `signoff run signoff/fd_slice.toml` at `905d2fa`, run record Top back end, first pass |
+| Sign-off of the slice | SIGNOFF PASS | SLICE_VERDICT: 24 checks pass (drc, lvs, routing, equiv, rtl, gatesim, coverage, mutants, electrical, ir at 0.34% and 0.27% against the slice's 0.5%, power 61.51 mW among them); slack (setup -10.0 ps at SS, 3 endpoints) and clocks (port skew 63.4 ps at SS for one of 551 port registers, the root gate's enable register) are open; clock slew at TT now 38.4 ps | `signoff run signoff/fd_slice.toml --record` on the rebuilt slice (`296e5bb`), run record Slice rebuilt, test clock feed and route repairs |
 | Sign-off of the top | SIGNOFF PASS | OPEN: 23 checks pass (equiv, rtl, gatesim, bench, coverage, mutants, crossings, clocks, sdc, power 308.6 mW and record among them); slack, routing, drc and lvs (141 routing markers left after the router's fourth pass, 10 shorts), electrical (112 slew misses at SS), ir (3.31% against the top's 1.9%, 2.61% once the bump points were brought up to date) and levels are open. The recorded run read FAIL, since no pending row named the top yet | `signoff run signoff/fd_top.toml` at `32a05fd` (recorded), then again with the rows (`--out build/signoff/fd_top_open`), run record Top routed to GDS |
 | Skew and insertion delay across the hierarchy | 100 ps and 595 ps | 180.1 to 833.4 ps at SS (653.4 ps): the late end is the 135 crossbar registers that the flow left unclocked, the early end the APB domain's registers, which the check counts under `core_clk` through the test clock mux; the other registers and macros span 446.5 to 571.7 ps; port registers 50.0 ps from their mean (41.6 allowed); slice alone, rebuilt: 91.8 ps and 340.0 to 431.8 ps (flow's final report) | `make signoff` own check `clock_tree` on the final netlists and SPEF, run record Top routed to GDS |
 | Coverage | 90% of lines and branches | top 100% and 99.8%, slice 100% and 100% | `signoff run --only coverage` |
@@ -46,7 +46,7 @@ placed netlists or estimated parasitics are estimates. Nothing is signed off.
 | Clock gating | at least 95% of flops behind a gate | 99.06% (top 96.01%, slice 99.95%), final netlists | `make power-check` in `make signoff` |
 | Every SRAM disabled through idle | all | 106 enables of 53 SRAMs low through the idle window, final netlists | `make power-check` in `make signoff` |
 | Idle and two-port power | at most 15% and 45% of full load | 9.18% and 48.47% (two-port over its limit) on the final netlists, against 3.21% and 37.45% placed | `make power-check` in `make signoff` |
-| Static IR drop at 1.25 times full load | at most 3% per rail, both levels added | estimate on the final databases: 1.50% VDD, 1.22% VSS; sign-off's drop check, on its own terms, reads the top alone at 2.61% and 2.64% against its 1.9% share and the slice at 0.75% and 0.71% against 0.5% | `make ir-check` in `make signoff`, sign-off runs |
+| Static IR drop at 1.25 times full load | at most 3% per rail, both levels added | estimate on the final databases: 1.50% VDD, 1.22% VSS; sign-off's drop check, on its own terms, reads the top alone at 2.61% and 2.64% against its 1.9% share and the rebuilt slice at 0.34% and 0.27% against its 0.5% | `make ir-check` in `make signoff`, sign-off runs |
 | Port budgets | 330 ps update, 420 ps engine, 5 ns APB | in the SDC, checked by `signoff --early` on both levels | `make check` |
 | Scan | 8 balanced chains a level, top chains through all slices | slice 742 to 743 flops a chain, top 3,835 to 3,839 with the slices (slices 0 to 3, then the top's segment); every chain shifts on the final netlists of both levels | shift test `tests/scan/scan_shift.py` as `make scan-check` runs it in `make signoff` |
 
