@@ -168,4 +168,5 @@ clock slew at TT); the rows were removed. Still missed:
   it is the slice's latest register, and the only port register over.
 
 The same database was judged again with the rows brought up to date
-(``--out build/signoff/fd_slice_open``): SLICE_OPEN_RESULT.
+(``--out build/signoff/fd_slice_open``, 11 minutes): SIGNOFF OPEN, 26
+checks passed (record among them), slack and clocks open.
