@@ -19,6 +19,124 @@ report_clock_tree route $out/eco_route_clock.txt
 report_checks -path_delay max -scenes slow -group_path_count 20 -format end > $out/eco_ends.txt
 report_checks -path_delay min -scenes fast -group_path_count 20 -format end >> $out/eco_ends.txt
 
+if {![info exists eco_hold_margin]} {
+  set eco_hold_margin 0
+}
+
+# Setup round on the extracted layout, for endpoints under eco_setup_margin
+# ps at SS (5 unless a level sets it): cells on the failing paths take the
+# next faster threshold voltage of the same cell (R to L to SL, among the
+# flavours that the level loads). The kit's flavours of a cell differ only in
+# their implant layers, so the routed wires stand as they are. The worst
+# endpoint's slowest stage is swapped first, one stage at a time; a swap that
+# takes hold slack through the cell under the hold margin at FF is undone.
+if {![info exists eco_setup_margin]} {
+  set eco_setup_margin 5
+}
+if {![info exists eco_setup_swaps_max]} {
+  set eco_setup_swaps_max 400
+}
+proc eco_faster_cell {master} {
+  if {![regexp {^(.*)_ASAP7_75t_(R|L|SL)$} $master -> base vt]} {
+    return ""
+  }
+  set next [dict get {R L L SL SL {}} $vt]
+  if {$next eq ""} {
+    return ""
+  }
+  set cell [get_lib_cells -quiet */${base}_ASAP7_75t_$next]
+  if {$cell eq ""} {
+    return ""
+  }
+  return [get_name [lindex $cell 0]]
+}
+# worst hold slack at FF through an instance's outputs
+proc eco_hold_through {name} {
+  set worst 1e6
+  foreach pin [get_pins -quiet -of_objects [get_cells $name] -filter "direction == output"] {
+    foreach path [find_timing_paths -path_delay min -scenes fast -through $pin -group_path_count 1] {
+      set worst [expr {min($worst, [get_property $path slack])}]
+    }
+  }
+  return $worst
+}
+# the data path's stages that can take a faster flavour, slowest first
+proc eco_setup_candidates {path_end} {
+  set stages {}
+  set previous ""
+  foreach point [get_property $path_end points] {
+    set pin [get_property $point pin]
+    set arrival [get_property $point arrival]
+    if {$previous ne "" && [get_property $pin direction] eq "output" && ![get_property $pin is_port]} {
+      set inst [get_cells -of_objects $pin]
+      set name [get_full_name $inst]
+      set db_inst [[block] findInst $name]
+      set master [get_property $inst ref_name]
+      if {$db_inst ne "NULL" && ![$db_inst isDoNotTouch]
+          && ![regexp {^(SDF|DFF|ICG|DHL|DLL|TIE)} $master]
+          && [eco_faster_cell $master] ne ""} {
+        lappend stages [list $name [expr {$arrival - $previous}]]
+      }
+    }
+    set previous $arrival
+  }
+  return [lsort -real -decreasing -index 1 $stages]
+}
+set setup_swaps 0
+set setup_undone 0
+set setup_tried {}
+set swap_log [open $out/eco_swaps.txt w]
+while {$setup_swaps < $eco_setup_swaps_max} {
+  set ends {}
+  foreach path [find_timing_paths -path_delay max -scenes slow -group_path_count 100000 -endpoint_path_count 1 \
+    -slack_max [expr {$eco_setup_margin - 1e-3}]] {
+    lappend ends [list [get_full_name [get_property $path endpoint]] [get_property $path slack]]
+  }
+  if {![llength $ends]} {
+    break
+  }
+  set swapped_round 0
+  foreach end $ends {
+    lassign $end name slack
+    set path [lindex [find_timing_paths -path_delay max -scenes slow -to [get_pins -quiet $name] \
+      -group_path_count 1] 0]
+    if {$path eq ""} {
+      set path [lindex [find_timing_paths -path_delay max -scenes slow -to [get_ports $name] -group_path_count 1] 0]
+    }
+    if {[get_property $path slack] >= $eco_setup_margin} {
+      continue
+    }
+    foreach stage [eco_setup_candidates $path] {
+      lassign $stage inst_name delay
+      set old [get_property [get_cells $inst_name] ref_name]
+      if {[dict exists $setup_tried $inst_name,$old]} {
+        continue
+      }
+      dict set setup_tried $inst_name,$old 1
+      set new [eco_faster_cell $old]
+      set hold_before [eco_hold_through $inst_name]
+      replace_cell [get_cells $inst_name] [lindex [get_lib_cells */$new] 0]
+      set hold_after [eco_hold_through $inst_name]
+      if {$hold_after < max($eco_hold_margin, 0.0) && $hold_after < $hold_before} {
+        replace_cell [get_cells $inst_name] [lindex [get_lib_cells */$old] 0]
+        incr setup_undone
+        puts $swap_log [format "undone %s %s -> %s, hold %.1f -> %.1f ps" $inst_name $old $new $hold_before $hold_after]
+        continue
+      }
+      incr setup_swaps
+      incr swapped_round
+      puts $swap_log [format "swap %s %s -> %s at %s (%.1f ps, stage %.1f ps), hold %.1f -> %.1f ps" \
+        $inst_name $old $new $name $slack $delay $hold_before $hold_after]
+      break
+    }
+  }
+  if {!$swapped_round} {
+    break
+  }
+}
+close $swap_log
+puts "eco: $setup_swaps cells swapped to a faster flavour for setup, $setup_undone undone for hold; worst setup [format %.1f [scene_slack slow max]] ps at SS"
+
 # Hold round on the extracted layout, for endpoints under eco_hold_margin ps
 # at FF (0 unless a level sets it). repair_timing does not serve here: on a
 # routed database it stopped three ways in this OpenROAD (RSZ-0074 with an
@@ -29,9 +147,6 @@ report_checks -path_delay min -scenes fast -group_path_count 20 -format end >> $
 # slack at the slow corner allows them. The delay counted per buffer is an
 # estimate for the buffer with a light load; the round's result is extracted
 # and reported again below.
-if {![info exists eco_hold_margin]} {
-  set eco_hold_margin 0
-}
 if {![info exists eco_hold_buffer]} {
   set eco_hold_buffer BUFx2_ASAP7_75t_R
 }
@@ -73,14 +188,15 @@ foreach miss $misses {
 puts "eco: [llength $plans] hold endpoints to mend, $skipped left (ports or no setup slack)"
 
 if {![llength $plans]} {
-  # Nothing to mend: the routed database is handed on as it was read, ahead
-  # of extraction, which drops the router's patches.
+  # Nothing to mend: the routed database is handed on with the swaps alone,
+  # its wires as they were read, ahead of extraction, which drops the
+  # router's patches.
   check_placement -verbose
   global_connect
   check_supplies
   write_db $out/eco.odb
-  file copy -force $out/eco_route_slack.txt $out/eco_slack.txt
-  puts "eco: no change made, [sta::endpoint_violation_count max] setup and [sta::endpoint_violation_count min] hold endpoints open"
+  report_corners eco $out/eco_slack.txt
+  puts "eco: no cell added, [sta::endpoint_violation_count max] setup and [sta::endpoint_violation_count min] hold endpoints open"
   exit 0
 }
 
