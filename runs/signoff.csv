@@ -13,8 +13,8 @@ fd_slice,excepted_endpoints,0
 fd_slice,exceptions,2
 fd_slice,hold_slack_ns,0.008921
 fd_slice,period_ns,0.833
-fd_slice,power_mw,61.5139
-fd_slice,setup_slack_ns,-0.01002
+fd_slice,power_mw,61.514
+fd_slice,setup_slack_ns,0.005376
 fd_slice,synth_cells,24638
 fd_slice,timed_endpoints,39705
 fd_slice,wire_length_um,229868
