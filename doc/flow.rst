@@ -95,8 +95,8 @@ router's passes (``detail_route_end_iter``; the top stops after pass 4).
 ECO stage
 ---------
 
-A hold round on the routed database with extracted parasitics at both
-corners. ``repair_timing`` does not serve on a routed database in this
+A setup round and a hold round on the routed database with extracted
+parasitics at both corners. ``repair_timing`` does not serve on a routed database in this
 OpenROAD (it stopped with RSZ-0074 under an incremental global route, with
 EST-0104 on mixed parasitics, and with a segmentation fault in swapMaster's
 global-route callback), so the round is scripted:
@@ -104,6 +104,16 @@ global-route callback), so the round is scripted:
 - extraction runs in a session of its own (``extract.tcl``), since
   ``extract_parasitics`` drops the router's patches from the database in
   memory;
+- setup first: while an endpoint's setup slack at SS is under
+  ``eco_setup_margin`` (5 ps unless a level sets it), the slowest stage of
+  its worst path that has a faster flavour of the same cell takes it (R to L
+  to SL, among the flavours that the level loads; flops and clock gates are
+  left alone). The kit's flavours of a cell differ only in their implant
+  layers, so the wires stand. A swap that brings the hold slack through the
+  cell at FF under the hold margin, and lower than it was, is undone. The
+  swaps are listed in ``eco_swaps.txt``. On the rebuilt slice (run record
+  Top rebuilt on the present flow) six swaps took setup at SS from -10.0 to
+  +5.4 ps with hold at FF unchanged at 8.9 ps;
 - each endpoint whose hold slack at FF is under ``eco_hold_margin`` (0 ps
   unless a level sets it) gets a chain of buffers in front of its pin, as
   many as its slack needs at an estimated 9 ps each, and fewer where its
@@ -117,4 +127,5 @@ global-route callback), so the round is scripted:
   detailed routing follow, and the result is extracted and reported again
   (``eco_slack.txt``).
 
-With no endpoint to mend, the routed database passes unchanged.
+With no hold endpoint to mend, the routed database passes on with the swaps
+alone, its wires unchanged.
