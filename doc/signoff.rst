@@ -52,6 +52,13 @@ failed is then listed as pending.
 Running
 -------
 
+After the verdicts, the own checks run in three groups side by side: the X
+check, SLVT share and utilization; flat timing (``SIGNOFF_JOBS`` sessions at
+a time) and then the clock tree check, which reads the arrivals of func at
+SS; and the make targets of scan and power, one after another. Each check
+writes its own log and result line, and the summary lists them in the order
+of the table above; a check that wrote no result line counts as failed.
+
 .. list-table::
    :header-rows: 1
    :widths: 30 22 48
@@ -65,7 +72,7 @@ Running
        ``build/signoff/LEVEL/report.json``.
    * - ``SIGNOFF_JOBS``
      - 2
-     - Jobs of each sign-off run.
+     - Jobs of each sign-off run, and flat timing sessions at a time.
    * - ``SIGNOFF_FLAT_MODES``
      - ``func shift capture``
      - Modes of the flat timing sessions.
