@@ -1,0 +1,165 @@
+Top rebuilt on the present flow
+===============================
+
+This pass adds a setup round to the ECO stage, takes the slice through it,
+and rebuilds the top from the slice's new views with the flow of run record
+Slice rebuilt, test clock feed and route repairs.
+
+ECO stage: setup round by threshold-voltage swap
+------------------------------------------------
+
+The slice's final report read setup -10.0 ps at SS on 3 endpoints after the
+route stage (run record Slice rebuilt, test clock feed and route repairs),
+and the ECO stage had no setup round. The kit's flavours of a cell (R, L, SL)
+have the same footprint and pins in their LEF and differ only in the implant
+layers (RVTN and RVTP against LVTN and LVTP, or SLVTN and SLVTP), so a cell
+can take a faster flavour on the routed database without new wires. The
+round (``doc/flow.rst``, ECO stage) swaps the slowest stage of the worst path
+one at a time and undoes a swap that takes hold through the cell under the
+hold margin at FF. The slice loads R and L only, the top also SL.
+
+On the routed slice of ``296e5bb``, with a margin of 5 ps, ``make slice
+THREADS=4`` redid ECO, final, GDS and views in about 8 minutes::
+
+    swap place6002 BUFx5_ASAP7_75t_R -> BUFx5_ASAP7_75t_L at u_bist.g_bank[4].u_march.active_reg/D (-10.0 ps, stage 119.0 ps), hold 118.3 -> 108.7 ps
+    swap _40853_ OR4x1_ASAP7_75t_R -> OR4x1_ASAP7_75t_L at u_clocks.g_bank[3].u_gate.u_icg/ENA (-4.6 ps, stage 80.7 ps), hold 202.4 -> 199.1 ps
+    swap place5744 BUFx2_ASAP7_75t_R -> BUFx2_ASAP7_75t_L at g_bank[6].u_bank.u_survivors.head_data[50]_reg/D (-1.0 ps, stage 94.5 ps), hold 212.7 -> 204.9 ps
+    swap place4642 BUFx10_ASAP7_75t_R -> BUFx10_ASAP7_75t_L at _41010_/ENA (0.2 ps, stage 57.3 ps), hold 132.0 -> 128.0 ps
+    swap _40792_ AND3x4_ASAP7_75t_R -> AND3x4_ASAP7_75t_L at u_clocks.g_bank[7].u_gate.u_icg/ENA (0.7 ps, stage 79.9 ps), hold 207.6 -> 203.5 ps
+    swap _27984_ AND3x1_ASAP7_75t_R -> AND3x1_ASAP7_75t_L at g_bank[3].u_bank.u_queue.slots[40]_reg/D (4.7 ps, stage 63.0 ps), hold 145.7 -> 139.1 ps
+
+    final slow setup_wns 5.4 setup_tns 0.0 hold_wns 33.9 hold_tns 0.0
+    final fast setup_wns 185.9 setup_tns 0.0 hold_wns 8.9 hold_tns 0.0
+    final slow registers 6042 insertion_max 431.8 insertion_min 340.0 skew 91.8 mean 368.4
+
+The clock report is unchanged byte for byte. The slice's views did change:
+the LEF gains five LVTN obstruction rectangles (the abstract carries the
+cells' implant layers), and the Liberty's constraint values move by under
+0.01 ps. The top's first stages had been started on the views before the
+swaps; that run was stopped in its tree stage and started again from scan
+insertion on the new views, so that the top below is built from the views
+that ``make`` writes.
+
+Slice sign-off after the swaps
+------------------------------
+
+``signoff run signoff/fd_slice.toml -j 6 --record`` on the new final stage,
+21.5 minutes beside the top's early stages: SIGNOFF OPEN, 26 checks pass;
+slack now passes (54 of 54 items: setup +5.4 ps at SS, hold +8.9 ps at FF);
+power 61.514 mW at TT. The one open item is port skew, as before:
+``u_clocks.root_enable_reg`` at 431.8 ps against the port registers' mean
+of 368.4 ps at SS (63.4 ps against 41.65; 47.3 ps at TT).
+
+Port skew: cause
+----------------
+
+The full-clock path into ``u_clocks.root_enable_reg/D`` on the final slice
+(extracted, SS) shows the register's clock pin behind ``port_skew_07180``
+(BUFx4_ASAP7_75t_R, 28.2 ps), the one port skew buffer that the tree stage
+added (``cts: 1 port skew buffers``). Without that buffer the register sits at
+about 374.6 ps, 6 ps from the mean. The buffer was added because the path
+from ``xbar_wake`` (input delay half the period, 416.5 ps) missed setup
+after the tree: synthesis built the enable ``xbar_wake || wake_arrival ||
+slice_active || !root_gate_en || clock_on`` with ``xbar_wake`` at the deep end
+of an eight-gate chain (OR4, NOR2, AND4, NAND2, OR2, OR5, OR5, OR4; 334 ps
+from the port buffer to D), since synthesis sees no input delay. With the
+buffer the path meets setup by 26.6 ps; without it, it would miss by about
+1.6 ps. The tree stage's rule adds a port skew buffer without regard to the
+port window. Not changed in this pass: a change to the slice's tree stage
+changes its views and so the top's inputs.
+
+Power of the two-of-eight run, by kind
+--------------------------------------
+
+The own power check on the final netlists of the previous runs (run record
+Top routed to GDS) read the two-of-eight run at 48.47% of full load. The
+same activity (the last ``make power-check`` dumps), with the present
+slice's final netlist and SPEF and the previous top's, split by level and by
+kind of cell (clock: clock gates and clock tree buffers by name; sequential;
+combinational; the SRAMs apart), in mW at SS:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Two of eight
+     - Full load
+     - Share
+   * - top clock
+     - 4.64
+     - 8.08
+     - 57%
+   * - top sequential
+     - 2.50
+     - 4.99
+     - 50%
+   * - top combinational
+     - 7.32
+     - 13.28
+     - 55%
+   * - slices' clock
+     - 6.27
+     - 11.44
+     - 55%
+   * - slices' sequential
+     - 2.95
+     - 8.29
+     - 36%
+   * - slices' combinational
+     - 7.07
+     - 16.88
+     - 42%
+
+OpenSTA's own grouping reads the clock network at 18.7 of 145 mW (cells and
+SRAMs) in the two-of-eight run and 30.5 of 257 mW at full load. The clock
+trees (about 39% of the cell power at two of eight, 31% at full load) and
+the top's logic are the parts that fall least with the load. This split was
+read once and not broken down further (hold buffers apart, say).
+
+Port skew: a trial of the cause's fix
+-------------------------------------
+
+A development build of the slice through the tree stage (``make slice-cts
+THREADS=4`` in a scratch checkout, not committed), with the enable's own
+terms kept as one net (``(* keep *) logic root_hold``) so that ``xbar_wake``
+stands one gate ahead of the register: synthesis gave 18,855 logic cells
+(18,594 before), the tree stage added no port skew buffer, and the slice's
+registers spanned 365.5 to 433.0 ps at SS after repair (skew 67.4 ps, mean
+388.7 ps), against 349.4 to 440.4 ps (91.0 ps) in the slice's build. That
+tree put another port register early instead: ``input_data[24]_reg`` at
+341.5 ps, 47 ps ahead of the mean, behind five hold buffers on long wires,
+with setup -73.3 ps at SS from ``xbar_data[38]``. So the RTL change removes
+the late register, but the slice's tree stage needs its own pull of the port
+registers toward the mean, both ways; nothing of it is in this pass.
+
+Top, tree stage
+---------------
+
+``make top THREADS=14`` from scan insertion on the new slice views. The tree
+stage took 72 minutes (hold and setup repair most of it)::
+
+    tree slow setup_wns -187.1 setup_tns -18006.9 hold_wns -78.2 hold_tns -97937.5
+    tree slow registers 6814 insertion_max 545.5 insertion_min 515.3 skew 30.2 mean 527.2
+    tree slow hierarchy insertion_max 600.3 insertion_min 497.1 skew 103.2
+    cts slow setup_wns 3.8 setup_tns 0.0 hold_wns 11.1 hold_tns 0.0
+    cts fast setup_wns 160.1 setup_tns 0.0 hold_wns -1.0 hold_tns -1.8
+    cts slow registers 6814 insertion_max 541.4 insertion_min 507.0 skew 34.4 mean 523.8
+    cts slow hierarchy insertion_max 619.9 insertion_min 496.4 skew 123.5
+
+2,819 hold buffers (5,424 in the development run on the previous views).
+Across the hierarchy the tree stage starts 3.2 ps over the 100 ps skew
+limit, since the slice's own registers span 91.8 ps and the four slices'
+clock pins arrive 11.4 ps apart (157.1 to 168.5 ps). After repair it is
+123.5 ps: the slices' pins read 188.1, 168.5, 156.4 and 168.3 ps, slice 0's
+later by 19.6 ps, one BUFx4_ASAP7_75t_SL. The tree stage's port skew rule
+added it (``cts: 1 port skew buffers``; the ``-net`` warning of a single
+load pin): it delays the clock pin of a cell that an input port reaches
+late, and a hardened block's clock pin is such a pin. On the tree stage's
+database (placement parasitics, SS) the only input paths into a slice that
+missed setup were ``scan_in[1]``, ``[2]`` and ``[3]`` into slice 0's scan
+inputs (-52.4, -10.7 and -5.6 ps), which func mode times with scan enable
+free: the flow lifts setup to the flops' SI pins, not to a block's scan
+inputs. The rule should leave blocks alone, and the scan
+inputs of blocks should have the false path that SI pins have; neither is
+changed in this pass, since the tree stage took 72 minutes and both levels
+would be rebuilt.

@@ -37,7 +37,7 @@ placed netlists or estimated parasitics are estimates. Nothing is signed off.
 | Slice size | 24,000 cells | 24,650 cells, buffers and ties aside, at depth 5 | `make slice-synth` |
 | Top size | 16,000 cells | 25,912 (four-entry ingress buffers and held candidate words, about 2,050 flip-flops) | `make top-synth` |
 | Clock, 833 ps at SS | WNS 0 | slice routed (flow's final report): setup -10.0 ps (3 endpoints: a BIST march register, a bank clock gate's enable, a survivor word), hold +8.9 ps at FF; top routed, RTL and flow before: setup -486.3 ps, hold -354.1 ps at SS, from 135 crossbar registers behind two clock gates with a constant enable, which the flow left untimed (synthesis now replaces such gates by a wire; not rebuilt) | slice: `make slice` at `296e5bb`, run record Slice rebuilt, test clock feed and route repairs; top: sign-off run, run record Top routed to GDS |
-| Sign-off of the slice | SIGNOFF PASS | OPEN: 26 checks pass (record, drc, lvs, routing, equiv, rtl, gatesim, coverage, mutants, electrical, ir at 0.34% and 0.27% against the slice's 0.5%, power 61.51 mW among them); slack (setup -10.0 ps at SS, 3 endpoints) and clocks (port skew 63.4 ps at SS for one of 551 port registers, the root gate's enable register) are open; clock slew at TT now 38.4 ps | `signoff run signoff/fd_slice.toml --record` on the rebuilt slice (`296e5bb`; FAIL on three stale pending rows), then again with the rows brought up to date (`--out build/signoff/fd_slice_open`), run record Slice rebuilt, test clock feed and route repairs |
+| Sign-off of the slice | SIGNOFF PASS | OPEN: 26 checks pass (record, drc, lvs, routing, equiv, rtl, gatesim, coverage, mutants, electrical, slack with setup +5.4 ps at SS and hold +8.9 ps at FF, ir at 0.34% and 0.27% against the slice's 0.5%, power 61.51 mW among them); clocks is open: port skew 63.4 ps at SS for one of 551 port registers, the root gate's enable register, behind the one port skew buffer of the tree stage | `signoff run signoff/fd_slice.toml --record` on the slice after the ECO stage's setup round (`e8f10c9`), run record Top rebuilt on the present flow |
 | Sign-off of the top | SIGNOFF PASS | OPEN: 23 checks pass (equiv, rtl, gatesim, bench, coverage, mutants, crossings, clocks, sdc, power 308.6 mW and record among them); slack, routing, drc and lvs (141 routing markers left after the router's fourth pass, 10 shorts), electrical (112 slew misses at SS), ir (3.31% against the top's 1.9%, 2.61% once the bump points were brought up to date) and levels are open. The recorded run read FAIL, since no pending row named the top yet | `signoff run signoff/fd_top.toml` at `32a05fd` (recorded), then again with the rows (`--out build/signoff/fd_top_open`), run record Top routed to GDS |
 | Skew and insertion delay across the hierarchy | 100 ps and 595 ps | 180.1 to 833.4 ps at SS (653.4 ps): the late end is the 135 crossbar registers that the flow left unclocked, the early end the APB domain's registers, which the check counts under `core_clk` through the test clock mux; the other registers and macros span 446.5 to 571.7 ps; port registers 50.0 ps from their mean (41.6 allowed); slice alone, rebuilt: 91.8 ps and 340.0 to 431.8 ps (flow's final report) | `make signoff` own check `clock_tree` on the final netlists and SPEF, run record Top routed to GDS |
 | Coverage | 90% of lines and branches | top 100% and 99.8%, slice 100% and 100% | `signoff run --only coverage` |
