@@ -163,3 +163,50 @@ inputs. The rule should leave blocks alone, and the scan
 inputs of blocks should have the false path that SI pins have; neither is
 changed in this pass, since the tree stage took 72 minutes and both levels
 would be rebuilt.
+
+Top, route stage
+----------------
+
+3 h 0 min (10,780 s) at 14 threads, 2 h 16 min of it in detailed routing::
+
+    global_route slow setup_wns -32.5 setup_tns -2870.6 hold_wns 8.4 hold_tns 0.0
+    global_route fast setup_wns 149.6 setup_tns 0.0 hold_wns -10.4 hold_tns -818.5
+    repaired slow setup_wns -13.4 setup_tns -152.3 hold_wns 25.4 hold_tns 0.0
+    repaired_again slow setup_wns -11.4 setup_tns -12.2 hold_wns 25.4 hold_tns 0.0
+    repaired_again fast setup_wns 169.7 setup_tns 0.0 hold_wns -1.3 hold_tns -4.6
+
+Global routing had no overflow (17.45% of the resources, M7 2.04%).
+Detailed routing went 25,803 / 7,851 / 6,990 / 699 / 102 markers over the
+five passes that the top allows (24,788 / 7,701 / 6,075 / 402 / 90 in run
+record Top spine height, where the run that stopped after pass 4 left 141).
+No antenna violation. All 102 markers lie in the western spine (x 3.5 to
+71.6 um, y 136.1 to 185.0 um), the same place as before, 44 of them between x
+40 and 60 um and y 140 and 160 um: 24 end-of-line keep-outs on M2, 22 metal
+spacings on M3 (several against VSS rails and between clock root nets), 21
+shorts on M2 to M4. The padding of the read multiplexers did not clear that
+spot; the update ports' entry from the west edge and the clock root's
+double-spaced nets there remain the likely cause, not yet broken down.
+
+Top, ECO stage (stopped)
+------------------------------------------------
+
+On the extracted routed top::
+
+    route slow setup_wns -46.3 setup_tns -902.1 hold_wns 16.8 hold_tns 0.0
+    route fast setup_wns 166.6 setup_tns 0.0 hold_wns -4.0 hold_tns -47.5
+    route slow registers 6814 insertion_max 538.3 insertion_min 495.2 skew 43.1 mean 515.2
+    route slow hierarchy insertion_max 603.8 insertion_min 481.5 skew 122.3
+
+Extraction reads setup 35 ps worse than the route stage's estimate, all of
+it in the crossbar's send registers (``u_xbar.send_head`` and
+``send_second`` bits 100 to 190, fed through the OA22x2 and OA222x2 read
+multiplexers) and its credit counters. The setup round swapped 41 cells (R
+to L on the multiplexers and NAND2 gates, L to SL on buffers), none undone
+for hold, and reached +5.3 ps at SS. The hold round then found 37 endpoints
+under 0 ps at FF (worst -4.0 ps) and added 37 buffers; 50 of 94,555 fill
+cells gave way to 213 one-site filler cells. Its detailed routing ended
+its first pass with 1,305 markers after about 20 minutes and was stopped in
+the second pass (at 20:30, to leave time for this record), since the four
+passes left could not end before it. So the ECO's result, the final stage,
+the top's GDS and its sign-off run are not in this record. The build keeps
+the routed database, so the next run starts again at the ECO stage.

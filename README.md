@@ -20,15 +20,20 @@ The routed top, M3 to M7, with the four slices and the spine between them
 Figures name their runs. The bench figures are from the RTL of this
 revision (`signoff run --only design,bench`). The slice's layout figures are
 from its rebuild on this RTL (the input register at the slice boundary) and
-grid: `make slice THREADS=10` at `296e5bb` and the sign-off run on it (run
-record Slice rebuilt, test clock feed and route repairs). The top's layout
-figures are still from the RTL and flow before (`make top THREADS=14` and
-`signoff run` at `32a05fd`, run record Top routed to GDS), and so are the own
-checks of `make signoff`, which read both levels' final netlists. Power,
-gating and drop figures marked placed come from the placed netlists (run
-records Power and clock gating from the bench's activity, and Static IR drop
-on the placed grids). Figures that rest on the typical-only SRAM views,
-placed netlists or estimated parasitics are estimates. Nothing is signed off.
+grid, `make slice THREADS=10` at `296e5bb`, with the ECO stage's setup round
+of `e8f10c9`, and from the sign-off run on it (run records Slice rebuilt, test
+clock feed and route repairs, and Top rebuilt on the present flow). The top
+is being rebuilt on the present flow and slice views (`make top THREADS=14`
+at `e8f10c9`, whose flow this revision keeps; run record Top rebuilt on the present flow): its
+tree stage and route stage figures below are from that run; its sign-off
+figures, the routed picture and the own checks of `make signoff`, which read
+both levels' final netlists, are still from the RTL and flow before
+(`make top THREADS=14` and `signoff run` at `32a05fd`, run record Top routed
+to GDS). Power, gating and drop figures marked placed come from the placed
+netlists (run records Power and clock gating from the bench's activity, and
+Static IR drop on the placed grids). Figures that rest on the typical-only
+SRAM views, placed netlists or estimated parasitics are estimates. Nothing is
+signed off.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -36,10 +41,10 @@ placed netlists or estimated parasitics are estimates. Nothing is signed off.
 | Update port to engine queue, uncontended | at most 8 cycles | 8 | bench run `latency` |
 | Slice size | 24,000 cells | 24,650 cells, buffers and ties aside, at depth 5 | `make slice-synth` |
 | Top size | 16,000 cells | 25,912 (four-entry ingress buffers and held candidate words, about 2,050 flip-flops) | `make top-synth` |
-| Clock, 833 ps at SS | WNS 0 | slice routed (flow's final report): setup -10.0 ps (3 endpoints: a BIST march register, a bank clock gate's enable, a survivor word), hold +8.9 ps at FF; top routed, RTL and flow before: setup -486.3 ps, hold -354.1 ps at SS, from 135 crossbar registers behind two clock gates with a constant enable, which the flow left untimed (synthesis now replaces such gates by a wire; not rebuilt) | slice: `make slice` at `296e5bb`, run record Slice rebuilt, test clock feed and route repairs; top: sign-off run, run record Top routed to GDS |
+| Clock, 833 ps at SS | WNS 0 | slice routed (flow's final report after the ECO stage's setup round): setup +5.4 ps, hold +8.9 ps at FF; top rebuilt, routed and extracted: setup -46.3 ps (crossbar send registers and credit counters) and hold -4.0 ps at FF (37 endpoints), +5.3 ps at SS after the ECO's 41 threshold-voltage swaps, hold round stopped while routing; the top's last sign-off run (RTL and flow before) read setup -486.3 ps and hold -354.1 ps at SS | slice: `make slice` at `e8f10c9`; top: `make top` at `e8f10c9` (ECO stage's reports), run record Top rebuilt on the present flow; sign-off run, run record Top routed to GDS |
 | Sign-off of the slice | SIGNOFF PASS | OPEN: 26 checks pass (record, drc, lvs, routing, equiv, rtl, gatesim, coverage, mutants, electrical, slack with setup +5.4 ps at SS and hold +8.9 ps at FF, ir at 0.34% and 0.27% against the slice's 0.5%, power 61.51 mW among them); clocks is open: port skew 63.4 ps at SS for one of 551 port registers, the root gate's enable register, behind the one port skew buffer of the tree stage | `signoff run signoff/fd_slice.toml --record` on the slice after the ECO stage's setup round (`e8f10c9`), run record Top rebuilt on the present flow |
 | Sign-off of the top | SIGNOFF PASS | OPEN: 23 checks pass (equiv, rtl, gatesim, bench, coverage, mutants, crossings, clocks, sdc, power 308.6 mW and record among them); slack, routing, drc and lvs (141 routing markers left after the router's fourth pass, 10 shorts), electrical (112 slew misses at SS), ir (3.31% against the top's 1.9%, 2.61% once the bump points were brought up to date) and levels are open. The recorded run read FAIL, since no pending row named the top yet | `signoff run signoff/fd_top.toml` at `32a05fd` (recorded), then again with the rows (`--out build/signoff/fd_top_open`), run record Top routed to GDS |
-| Skew and insertion delay across the hierarchy | 100 ps and 595 ps | 180.1 to 833.4 ps at SS (653.4 ps): the late end is the 135 crossbar registers that the flow left unclocked, the early end the APB domain's registers, which the check counts under `core_clk` through the test clock mux; the other registers and macros span 446.5 to 571.7 ps; port registers 50.0 ps from their mean (41.6 allowed); slice alone, rebuilt: 91.8 ps and 340.0 to 431.8 ps (flow's final report) | `make signoff` own check `clock_tree` on the final netlists and SPEF, run record Top routed to GDS |
+| Skew and insertion delay across the hierarchy | 100 ps and 595 ps | rebuilt top, routed and extracted (flow's report, each slice at its own registers' span): 481.5 to 603.8 ps at SS, 122.3 ps, since the slice's registers span 91.8 ps and the tree stage's port skew rule delayed slice 0's clock pin by one buffer (19.6 ps); the own check on the previous final netlists read 180.1 to 833.4 ps (653.4 ps), from 135 crossbar registers the flow then left unclocked and the APB domain counted under `core_clk`; slice alone: 91.8 ps and 340.0 to 431.8 ps | flow's ECO stage report, run record Top rebuilt on the present flow; `make signoff` own check `clock_tree`, run record Top routed to GDS |
 | Coverage | 90% of lines and branches | top 100% and 99.8%, slice 100% and 100% | `signoff run --only coverage` |
 | Floorplan | slices at most 1.5:1, 53% starting utilization, channels at most 12 um | slice 116.1 x 112.86 um at 52.9%, top 264.06 x 318.33 um (1.21 to 1, above the floorplan check's 1.15 for near square, since the spine needs 72.09 um for its east-west routing), channel 11.772 um | `flow/check_floorplan.tcl` |
 | SLVT share | at most 32% of instances | slice 0%, top 12.15%, chip 2.98% (final netlists) | `make signoff` own check `slvt_share` |
@@ -59,35 +64,32 @@ logic no longer starts from a port with half the period (setup -20.8 ps at
 SS, run record First back-end pass). The update-to-queue latency is now 8
 cycles, the specification's bound, and the bench passes at both levels.
 
-The slice has been rebuilt to GDS on this RTL and on its new grid (the engine
-queues' own M5 straps), with the flow's present repairs: its final report
-reads setup -10.0 ps at SS on 3 endpoints and hold +8.9 ps at FF, against
--20.8 ps and -1.3 ps before. Its sign-off run reads SIGNOFF OPEN: 26 checks pass, setup (3 endpoints)
-and one port register's skew are open.
+The slice is routed to GDS on this RTL and grid. The ECO stage now has a
+setup round that swaps cells on failing paths to a faster threshold voltage
+of the same footprint, so the wires stand (`doc/flow.rst`): on the slice six
+swaps took setup at SS from -10.0 to +5.4 ps with hold unchanged. Its
+sign-off run reads SIGNOFF OPEN with 26 checks passing; only port skew is
+open (`u_clocks.root_enable_reg`, 63.4 ps from the port registers' mean at
+SS, behind the tree stage's one port skew buffer; cause and a trial in run
+record Top rebuilt on the present flow).
 
-The top has not been rebuilt since its first sign-off run (`32a05fd`). The
-flow changes that its run called for are in, and tried in development runs
-on the previous slice views (run record Slice rebuilt, test clock feed and
-route repairs):
+The top is being rebuilt on the present flow and slice views (`make top
+THREADS=14`): tree stage setup +3.8 ps and hold -1.0 ps at FF after repair,
+2,819 hold buffers; global route without overflow; detailed routing stopped
+after its fifth pass with 102 markers, all in the western spine; extracted,
+setup -46.3 ps and hold -4.0 ps at FF, and the ECO stage's setup round
+reached +5.3 ps. Its hold round (37 buffers) was stopped in its second routing pass for
+want of time (1,305 markers after the first), so the rebuilt top has no final stage, GDS or sign-off run yet,
+and the own checks of `make signoff` still read the previous final netlists.
+`make signoff` now runs its own checks in three groups side by side.
 
-- synthesis replaces a clock gate whose enable folded to a constant 1 by a
-  wire, so that the 135 crossbar registers behind two such gates are timed;
-- the tree stage feeds the test clock mux's `core_clk` input after the tree,
-  from the core tree net that puts the APB registers at the core registers'
-  mean: in shift at SS the APB domain's ungated registers read 468.1 ps
-  against the core's 507.5 ps, where they read 869.4 ps;
-- the route stage repairs slew with a margin, setup after hold repair and
-  setup once more after legalization (-3.4 ps at SS at global route, from
-  -42.3 ps);
-- the top's OA222x2 and OA22x2 read multiplexers are padded by one site, where
-  most of its routing markers sat;
-- the ECO stage mends hold misses on the routed database (`doc/flow.rst`);
-  its one trial was stopped before the router converged.
-
-Open, in `signoff/pending`: the top's rebuild and everything its first run
-read (timing, routing markers, slew, drop, the clock tree across the
-hierarchy, the two-of-eight power), the slice's remaining misses, the ECO
-round's convergence, and the top's aspect ratio of 1.21.
+Open, in `signoff/pending`: the top's ECO, final stage, GDS and sign-off
+run; its routing markers in the western spine; the clock tree across the
+hierarchy (122.3 ps at SS on the rebuilt top: the slice's own span of 91.8
+ps, the slices' clock pins 11.4 ps apart, and one port skew buffer on slice
+0's clock pin, which the tree stage's rule should not give a hardened
+block); the slice's port skew; the two-of-eight power; the top's drop; the
+ECO round's routing time; and the top's aspect ratio of 1.21.
 
 ## Layout of the repository
 
