@@ -137,6 +137,113 @@ while {$setup_swaps < $eco_setup_swaps_max} {
 close $swap_log
 puts "eco: $setup_swaps cells swapped to a faster flavour for setup, $setup_undone undone for hold; worst setup [format %.1f [scene_slack slow max]] ps at SS"
 
+# Hold round by swaps, for endpoints under eco_hold_margin ps at FF: cells on
+# the failing paths take the next slower threshold voltage of the same cell
+# (SL to L to R, among the flavours that the level loads), so that, as in the
+# setup round, the wires stand. A swap that takes setup slack through the cell
+# under eco_setup_margin at SS is undone. Each round swaps at most one stage a
+# failing endpoint, the first on its path that can take a slower flavour.
+if {![info exists eco_hold_swaps_max]} {
+  set eco_hold_swaps_max 400
+}
+proc eco_slower_cell {master} {
+  if {![regexp {^(.*)_ASAP7_75t_(R|L|SL)$} $master -> base vt]} {
+    return ""
+  }
+  set next [dict get {SL L L R R {}} $vt]
+  if {$next eq ""} {
+    return ""
+  }
+  set cell [get_lib_cells -quiet */${base}_ASAP7_75t_$next]
+  if {$cell eq ""} {
+    return ""
+  }
+  return [get_name [lindex $cell 0]]
+}
+# worst setup slack at SS through an instance's outputs
+proc eco_setup_through {name} {
+  set worst 1e6
+  foreach pin [get_pins -quiet -of_objects [get_cells $name] -filter "direction == output"] {
+    foreach path [find_timing_paths -path_delay max -scenes slow -through $pin -group_path_count 1] {
+      set worst [expr {min($worst, [get_property $path slack])}]
+    }
+  }
+  return $worst
+}
+# the data path's stages that can take a slower flavour, in path order
+proc eco_hold_candidates {path_end} {
+  set stages {}
+  set first 1
+  foreach point [get_property $path_end points] {
+    set pin [get_property $point pin]
+    if {!$first && [get_property $pin direction] eq "output" && ![get_property $pin is_port]} {
+      set inst [get_cells -of_objects $pin]
+      set name [get_full_name $inst]
+      set db_inst [[block] findInst $name]
+      set master [get_property $inst ref_name]
+      if {$db_inst ne "NULL" && ![$db_inst isDoNotTouch]
+          && ![regexp {^(SDF|DFF|ICG|DHL|DLL|TIE)} $master]
+          && [eco_slower_cell $master] ne ""} {
+        lappend stages $name
+      }
+    }
+    set first 0
+  }
+  return $stages
+}
+set hold_swaps 0
+set hold_undone 0
+set hold_tried {}
+set swap_log [open $out/eco_swaps.txt a]
+while {$hold_swaps < $eco_hold_swaps_max} {
+  set ends {}
+  foreach path [find_timing_paths -path_delay min -scenes fast -group_path_count 100000 -endpoint_path_count 1 \
+    -slack_max [expr {$eco_hold_margin - 1e-3}]] {
+    lappend ends [list [get_full_name [get_property $path endpoint]] [get_property $path slack]]
+  }
+  if {![llength $ends]} {
+    break
+  }
+  set swapped_round 0
+  foreach end $ends {
+    lassign $end name slack
+    if {[get_ports -quiet $name] ne ""} {
+      continue
+    }
+    set path [lindex [find_timing_paths -path_delay min -scenes fast -to [get_pins $name] -group_path_count 1] 0]
+    if {$path eq "" || [get_property $path slack] >= $eco_hold_margin} {
+      continue
+    }
+    foreach inst_name [eco_hold_candidates $path] {
+      set old [get_property [get_cells $inst_name] ref_name]
+      if {[dict exists $hold_tried $inst_name,$old]} {
+        continue
+      }
+      dict set hold_tried $inst_name,$old 1
+      set new [eco_slower_cell $old]
+      set setup_before [eco_setup_through $inst_name]
+      replace_cell [get_cells $inst_name] [lindex [get_lib_cells */$new] 0]
+      set setup_after [eco_setup_through $inst_name]
+      if {$setup_after < $eco_setup_margin && $setup_after < $setup_before} {
+        replace_cell [get_cells $inst_name] [lindex [get_lib_cells */$old] 0]
+        incr hold_undone
+        puts $swap_log [format "hold undone %s %s -> %s, setup %.1f -> %.1f ps" $inst_name $old $new $setup_before $setup_after]
+        continue
+      }
+      incr hold_swaps
+      incr swapped_round
+      puts $swap_log [format "hold swap %s %s -> %s at %s (%.1f ps), setup %.1f -> %.1f ps" \
+        $inst_name $old $new $name $slack $setup_before $setup_after]
+      break
+    }
+  }
+  if {!$swapped_round} {
+    break
+  }
+}
+close $swap_log
+puts "eco: $hold_swaps cells swapped to a slower flavour for hold, $hold_undone undone for setup; worst hold [format %.1f [scene_slack fast min]] ps at FF"
+
 # Hold round on the extracted layout, for endpoints under eco_hold_margin ps
 # at FF (0 unless a level sets it). repair_timing does not serve here: on a
 # routed database it stopped three ways in this OpenROAD (RSZ-0074 with an
@@ -186,6 +293,19 @@ foreach miss $misses {
   lappend plans [list $name $count $slack]
 }
 puts "eco: [llength $plans] hold endpoints to mend, $skipped left (ports or no setup slack)"
+
+# The buffer round routes the layout again. On the routed top it did not
+# converge (1,305 router markers after the first pass, 1,169 after the
+# second, then DRT-1231 on a pin that no buffer touched, at about 20 minutes a
+# pass), so it runs only where a level sets eco_hold_buffers to 1. Hold
+# endpoints left are reported below and stay open.
+if {![info exists eco_hold_buffers]} {
+  set eco_hold_buffers 0
+}
+if {[llength $plans] && !$eco_hold_buffers} {
+  puts "eco: buffer round off (eco_hold_buffers 0), [llength $plans] hold endpoints left open"
+  set plans {}
+}
 
 if {![llength $plans]} {
   # Nothing to mend: the routed database is handed on with the swaps alone,
