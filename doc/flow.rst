@@ -114,8 +114,24 @@ global-route callback), so the round is scripted:
   swaps are listed in ``eco_swaps.txt``. On the rebuilt slice (run record
   Top rebuilt on the present flow) six swaps took setup at SS from -10.0 to
   +5.4 ps with hold at FF unchanged at 8.9 ps;
-- each endpoint whose hold slack at FF is under ``eco_hold_margin`` (0 ps
-  unless a level sets it) gets a chain of buffers in front of its pin, as
+- hold by swaps next: while an endpoint's hold slack at FF is under
+  ``eco_hold_margin`` (0 ps unless a level sets it), the first stage of its
+  worst path that has a slower flavour of the same cell takes it (SL to L to
+  R). A swap that brings the setup slack through the cell at SS under
+  ``eco_setup_margin``, and lower than it was, is undone. These swaps are
+  appended to ``eco_swaps.txt`` as ``hold swap`` and ``hold undone``. On the
+  rebuilt top two swaps held and one was undone; most failing paths there
+  run from a flop's output straight to the next flop's scan input, or through
+  an input buffer and a hold buffer already at R, and have no stage to slow;
+- the buffer round below runs only where a level sets ``eco_hold_buffers``
+  to 1 (neither level does). On the rebuilt top its detailed routing did not
+  converge: 1,305 router markers after the first pass and 1,169 after the
+  second, mostly M1 and M2 spacing, about 20 minutes a pass at 14 threads,
+  and then DRT-1231 (a scan input pin without an access point, on a net that
+  no buffer touched). Hold endpoints left without it stay open and are
+  counted in ``eco_slack.txt``;
+- in the buffer round, each endpoint whose hold slack at FF is under
+  ``eco_hold_margin`` gets a chain of buffers in front of its pin, as
   many as its slack needs at an estimated 9 ps each, and fewer where its
   setup slack at SS would not bear 18 ps each; ports are left out;
 - only the new cells move: every other instance is locked while the rows are
@@ -127,5 +143,5 @@ global-route callback), so the round is scripted:
   detailed routing follow, and the result is extracted and reported again
   (``eco_slack.txt``).
 
-With no hold endpoint to mend, the routed database passes on with the swaps
-alone, its wires unchanged.
+With no hold endpoint to mend, or with the buffer round off, the routed
+database passes on with the swaps alone, its wires unchanged.

@@ -187,8 +187,8 @@ shorts on M2 to M4. The padding of the read multiplexers did not clear that
 spot; the update ports' entry from the west edge and the clock root's
 double-spaced nets there remain the likely cause, not yet broken down.
 
-Top, ECO stage (stopped)
-------------------------------------------------
+Top, ECO stage
+--------------
 
 On the extracted routed top::
 
@@ -202,11 +202,68 @@ it in the crossbar's send registers (``u_xbar.send_head`` and
 ``send_second`` bits 100 to 190, fed through the OA22x2 and OA222x2 read
 multiplexers) and its credit counters. The setup round swapped 41 cells (R
 to L on the multiplexers and NAND2 gates, L to SL on buffers), none undone
-for hold, and reached +5.3 ps at SS. The hold round then found 37 endpoints
-under 0 ps at FF (worst -4.0 ps) and added 37 buffers; 50 of 94,555 fill
-cells gave way to 213 one-site filler cells. Its detailed routing ended
-its first pass with 1,305 markers after about 20 minutes and was stopped in
-the second pass (at 20:30, to leave time for this record), since the four
-passes left could not end before it. So the ECO's result, the final stage,
-the top's GDS and its sign-off run are not in this record. The build keeps
-the routed database, so the next run starts again at the ECO stage.
+for hold, and reached +5.3 ps at SS.
+
+First attempt (at ``7915e0e``, buffer round). The hold round found 37
+endpoints under 0 ps at FF (worst -4.0 ps) and added 37 buffers; 50 of
+94,555 fill cells gave way to 213 one-site filler cells. Its detailed
+routing ended the first pass with 1,305 markers after about 20 minutes. That
+run was stopped in the second pass, and the stage was run again from the
+routed database (``make top THREADS=14``, same flow): the first pass again ended at 1,305 markers (20 min 51 s), the second at
+1,169 (21 min 13 s: 314 metal spacings on M1, 733 on M2, the rest end-of-line
+keep-outs, shorts and cut spacings), and the third stopped after 11 minutes
+with ``[ERROR DRT-1231] Pin u_split.g_return\[0\].u_return.entry\[2\]\[35\]_reg/SI
+does not have access point``, a pin on a net that no buffer had touched. The
+router's peak memory was 27.5 GB. A round that routes again at about 20
+minutes a pass, from 1,305 markers where the route stage had left 102, does
+not fit the top.
+
+Second attempt (``17b7023``, swaps only). The ECO stage now mends hold by
+swapping cells on the failing paths to a slower flavour, and leaves the
+buffer round to levels that set ``eco_hold_buffers`` (``doc/flow.rst``, ECO
+stage). The slice's ECO stage reran first, since its script changed: its
+database came out identical byte for byte (1 min 29 s at 4 threads), so its
+final stage and views stood. At the top (``make top THREADS=14``)::
+
+    eco: 41 cells swapped to a faster flavour for setup, 0 undone for hold; worst setup 5.3 ps at SS
+    eco: 2 cells swapped to a slower flavour for hold, 1 undone for setup; worst hold -4.0 ps at FF
+    eco: 35 hold endpoints to mend, 0 left (ports or no setup slack)
+    eco: buffer round off (eco_hold_buffers 0), 35 hold endpoints left open
+
+Two input buffers went from L to R (entry registers of ingress port 7, -2.2
+and -0.4 ps); the third, ``input12568`` on ``upd_data[65]``, was undone (setup
+29.7 to 4.1 ps). The worst paths, read on the ECO database with its
+extracted parasitics at FF in a scratch session, have nothing left to slow:
+
+- ``upd_data[65]`` to ``u_ingress.g_port[1].u_port.entry[3][1]_reg/D``
+  (-4.0 ps): the input delay counts from the register nearest the mean
+  (319.1 ps at FF), the data passes an input buffer (L) and a hold buffer
+  (R), and the capture register sits on a late branch behind a chain of the
+  tree builder's root delay buffers;
+- ``u_ingress.g_port[6].u_port.entry[2][3]_reg/QN`` to ``entry[3][3]_reg/SI``
+  (-3.6 ps) and most of the others: a flop's output straight to the next
+  flop's scan input, both R, the capture branch later than the launch.
+
+So the top keeps 35 hold endpoints under 0 ps at FF (worst -4.0 ps, total
+-44.6 ps), all in the ingress ports' entry registers. Mending them needs
+the tree stage (a hold margin that counts these scan paths, or the port
+registers pulled toward the mean), not this stage.
+
+Top, final stage and GDS
+------------------------
+
+``make top THREADS=14`` at ``17b7023``, final stage::
+
+    final slow setup_wns 5.3 setup_tns 0.0 hold_wns 16.8 hold_tns 0.0
+    final fast setup_wns 166.6 setup_tns 0.0 hold_wns -4.0 hold_tns -44.6
+    final slow registers 6814 insertion_max 538.3 insertion_min 495.2 skew 43.1 mean 515.2
+    final slow hierarchy insertion_max 603.8 insertion_min 481.5 skew 122.3
+    final fast registers 6814 insertion_max 360.7 insertion_min 328.0 skew 32.8 mean 345.0
+    final fast hierarchy insertion_max 369.2 insertion_min 295.0 skew 74.2
+    gds: 1687 port labels, 1687 pin shapes in fd_top
+
+The flow's own slew report on the final database lists 10 pins over 320 ps
+at SS (worst 360.3 ps at ``_39600_/Y``, then the scan enable pins of nine
+crossbar send registers, 321 to 333 ps), against 112 in the top of run
+record Top routed to GDS. The routed picture is
+``doc/images/fd_top_routed.png``.
