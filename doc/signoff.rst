@@ -179,7 +179,15 @@ late arrival, so that the derates cancel. Clock gates and latches are not
 sinks. The port registers are those that the update and engine ports reach
 through logic alone, at either level. Macro clock pins count for the insertion
 delay and are reported against the registers' mean, but not in the skew.
-Sinks of the APB clock are counted and not judged.
+Sinks of the APB clock are counted and not judged. A register counts under a
+clock only if the timer propagates that clock to its clock pin in the mode:
+``all_registers -rise_clock`` lists a register under every clock of its
+fan-in, case analysis aside, and so listed the APB domain's registers, which
+sit behind the test clock mux, under ``core_clk`` at about 180 ps (the
+figures of make signoff before this rule). A register that no clock reaches
+in the mode fails the session. The SRAMs' clock pins, which ``all_registers``
+lists too, count once, as macros (before this rule they also counted as
+registers, in the skew).
 
 SLVT share and utilization
 --------------------------

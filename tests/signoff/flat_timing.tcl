@@ -161,17 +161,60 @@ foreach {side kind} {max setup min hold} {
 close $file
 
 # clock arrival at every register and macro clock pin, midway between early
-# and late so that the derates cancel
+# and late so that the derates cancel. all_registers lists a register under
+# every clock of its fan-in, case analysis aside: behind the test clock mux
+# the APB domain's registers come under core_clk too in function mode, where
+# only apb_clk reaches them. A register counts under the clocks that the
+# timer propagates to its clock pin in this mode.
+proc pin_has_clock {pin name} {
+  foreach clock [get_property $pin clocks] {
+    if {[get_name $clock] eq $name} {
+      return 1
+    }
+  }
+  return 0
+}
+# the SRAM macros' clock pins come under all_registers too; they are counted
+# once, as macros, below
+proc is_macro_pin {pin} {
+  return [string match fake* [get_property [get_cells -of_objects $pin] ref_name]]
+}
+set left_out 0
+set no_clock {}
 foreach clock [all_clocks] {
   set name [get_name $clock]
   foreach pin [all_registers -edge_triggered -clock_pins -rise_clock $clock] {
+    if {[is_macro_pin $pin]} {
+      continue
+    }
+    if {![pin_has_clock $pin $name]} {
+      incr left_out
+      if {![llength [get_property $pin clocks]]} {
+        dict set no_clock [get_full_name $pin] 1
+      }
+      continue
+    }
     lappend sinks($name) [list $pin rise register]
   }
   foreach pin [all_registers -edge_triggered -clock_pins -fall_clock $clock] {
+    if {[is_macro_pin $pin]} {
+      continue
+    }
+    if {![pin_has_clock $pin $name]} {
+      incr left_out
+      if {![llength [get_property $pin clocks]]} {
+        dict set no_clock [get_full_name $pin] 1
+      }
+      continue
+    }
     lappend sinks($name) [list $pin fall register]
   }
 }
-set unreached 0
+puts "$left_out register clock pins left out under a clock that does not reach them in mode $mode"
+set unreached [dict size $no_clock]
+foreach name [dict keys $no_clock] {
+  puts "no clock reaches $name in mode $mode"
+}
 foreach cell [get_cells -hierarchical -filter "ref_name =~ fake*"] {
   foreach pin [get_pins -of_objects $cell -filter "is_clock == 1"] {
     set clocks [get_property $pin clocks]
