@@ -267,3 +267,136 @@ at SS (worst 360.3 ps at ``_39600_/Y``, then the scan enable pins of nine
 crossbar send registers, 321 to 333 ps), against 112 in the top of run
 record Top routed to GDS. The routed picture is
 ``doc/images/fd_top_routed.png``.
+
+Top, sign-off run
+-----------------
+
+``signoff run signoff/fd_top.toml -j 12 --record`` on that top (``17b7023``;
+about 30 minutes, drc the longest at 1,787 s): **SIGNOFF OPEN**, 22 checks
+pass (lock, design, bench, coverage, mutants, gatesim, size, equiv, rtl,
+structure, crossings, placement, macros, grid, power, corners, parasitics,
+clocks, sdc, constrained, exceptions, goals); routing, ir, drc, lvs, slack,
+electrical and levels are open, each miss under a pending row.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Figure
+   * - slack
+     - setup +5.3 ps at SS, +114.9 at TT, +168.8 at FF in func; hold in
+       func +16.8 ps at SS, +7.2 at TT, -3.6 at FF (33 endpoints, ingress
+       entry registers); in shift and capture hold -21.2 ps at SS (11),
+       -38.0 at TT (41), -52.0 at FF (86), from the APB domain's request and
+       acknowledge registers into the core's synchronizers
+   * - clocks
+     - passes: insertion 515.2 ps at SS (the registers' mean), skew 67.3 ps,
+       port skew 23.1 ps at SS of 41.65 (2,175 port registers), clock slew
+       51.9 ps at TT of 60
+   * - electrical
+     - 10 slew pins at SS over 320 ps (worst 360.3 ps), 8 at TT, 9 at FF
+   * - routing
+     - 91 rule markers (24 end-of-line keep-outs on M2, 16 metal spacings
+       on M3, 21 shorts), all in the western spine
+   * - drc
+     - 316 markers in 173 of 864 windows: 4 M4.AUX.3 in the western spine,
+       312 M4.W.3 inside the SRAMs of the two mirrored south slices
+   * - lvs
+     - 15 shorts
+   * - ir
+     - 2.59% on VDD and 2.63% on VSS against the top's 1.9% share
+   * - power
+     - 307.3 mW on the workload at TT (macros 282.2 mW, cells 25.1 mW)
+   * - size, placement
+     - 25,901 cells after synthesis, 45,140 placed, utilization 73.0%
+   * - coverage, mutants
+     - lines 100%, branches 99.8%; mutants 93.3% (28 of 30 caught)
+
+The M4.W.3 markers come in a regular pattern (pairs of edges 0.216 um
+apart, repeating every 0.768 um in y) at x 79 to 86 um, 20 to 30 um and 150
+to 160 um of the die, that is inside the fakeram7_256x32 pairs of slices 2
+and 3. The top's GDS holds no M4 wire of its own there (its DEF was
+searched). The top's run reads that SRAM from the slice's GDS as layout,
+where the slice's own run takes it as a black box from its LEF pins. Why
+only the south slices show them (whether the windows drawn or the mirroring)
+and where the shapes come from is not found yet.
+
+Own checks of make signoff
+--------------------------
+
+``make signoff SIGNOFF_RUN=0 SIGNOFF_JOBS=3`` at ``17b7023`` read the final
+netlists and parasitics of the two recorded runs (slice ``e8f10c9``, top
+``17b7023``). Scan shift took 19 minutes at the top (3,943 cycles), the
+whole run about 40 minutes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - signoff_fd_slice, signoff_fd_top
+     - OPEN, OPEN
+   * - xcheck, slvt_share, utilization
+     - pass: SLVT slice 0%, top 14.00%, chip 3.35%; utilization slice
+       70.7%, top 73.0%
+   * - flat_func_slow
+     - fail: setup -54.2 ps (TNS -126.2) on
+       ``u_slice2/u_chunk.u_fifo.boundary_data[29]_reg/D``, -40.3 ps on
+       ``u_slice0``'s ``boundary_data[37]``, then three slice paths of -14.7
+       to -7.2 ps; hold +16.2 ps
+   * - flat_func_fast
+     - fail: hold -24.8 ps (TNS -5,880) on the ingress entry registers of
+       update ports 1, 3 and 7 (``entry[3][1]_reg/D`` first), and -16.8 ps
+       on the removal of the core reset synchronizer from ``core_rst_n``
+   * - flat_shift, flat_capture
+     - fail: hold -21.2 ps at SS and -52.0 ps at FF (TNS -8,370), the top's
+       own shift and capture misses
+   * - clock_tree
+     - fail (see below)
+   * - scan-check
+     - pass: the top's chains 3,887 to 3,891 flops through slices 0 to 3
+       and the top's segment, the slice's 755 to 756; no bit wrong
+   * - power-sources-check
+     - pass
+   * - power-check
+     - fail: idle 9.38% of full load (pass), two of eight 49.06% (29.35 of
+       59.82 mW of standard-cell power) against 45%; gating 99.07% (top
+       96.01%, slice 99.95%); 106 SRAM enables low through idle
+   * - ir-check
+     - pass: at 1.25 times full load 1.37% on VDD (slice 1 through the
+       top's grid) and 1.46% on VSS (the top)
+
+The flat sessions count each input's budget from the mean arrival of every
+register of the hierarchy (the SDC's ``at_mean_arrival``), where the top's
+own run counts from the top's registers: that is the likely reason the
+same ingress entry registers read -24.8 ps flat against -4.0 ps in the
+top's own report; it was not checked. The flat setup misses are slice
+registers fed by the top's chunk words, whose drivers are among the slew
+misses of the top's sign-off run.
+
+The clock tree check first read 178.3 to 600.5 ps and 422.2 ps of skew: it
+counted the APB domain's 153 registers under ``core_clk`` at about 180 ps,
+since ``all_registers -rise_clock core_clk`` lists every register in the
+clock's fan-in, case analysis aside, while in func only ``apb_clk`` reaches
+them through the test clock mux; and it counted the SRAMs' clock pins as
+registers as well as macros. The check now keeps a register under a clock
+only where the timer propagates that clock to its pin (306 pins left out in
+func: the 153 APB registers under ``core_clk`` and ``apb_pclk``), and counts
+the SRAMs once, as macros (``be35c21``, ``doc/signoff.rst``). ``make signoff``
+was run again on the same inputs::
+
+    level      sinks       count    min ps   mean ps    max ps
+    top        registers    6814     495.2     515.2     538.3
+    top        macros         10     450.0     461.7     473.6
+    u_slice0   registers    6042     487.9     516.3     579.7
+    u_slice0   macros         16     532.7     565.3     600.5
+    u_slice1   registers    6042     470.3     498.7     561.2
+    u_slice2   registers    6042     455.9     484.2     546.9
+    u_slice3   registers    6042     471.9     500.3     562.9
+
+    insertion delay, registers and macros              600.5     595.0 FAIL
+    skew over all registers                            123.9     100.0 FAIL
+    port registers from their mean (3225)               41.0      41.6 pass
+
+Slice 0 is the latest (one port skew buffer on its clock pin, above) and
+slice 2 the earliest; within each slice the registers span about 91 ps.

@@ -12,48 +12,43 @@ spine and four copies of the hardened partition `fd_slice`, 53 SRAMs in all.
 ![routed top](doc/images/fd_top_routed.png)
 
 The routed top, M3 to M7, with the four slices and the spine between them
-(run record Top routed to GDS). The routed slice alone is
+(`make top THREADS=14` at `17b7023`, run record Top rebuilt on the present
+flow). The routed slice alone is
 `doc/images/fd_slice_routed.png`.
 
 ## Targets and results
 
 Figures name their runs. The bench figures are from the RTL of this
 revision (`signoff run --only design,bench`). The slice's layout figures are
-from its rebuild on this RTL (the input register at the slice boundary) and
-grid, `make slice THREADS=10` at `296e5bb`, with the ECO stage's setup round
-of `e8f10c9`, and from the sign-off run on it (run records Slice rebuilt, test
-clock feed and route repairs, and Top rebuilt on the present flow). The top
-is being rebuilt on the present flow and slice views (`make top THREADS=14`
-at `e8f10c9`, whose flow this revision keeps; run record Top rebuilt on the present flow): its
-tree stage and route stage figures below are from that run; its sign-off
-figures, the routed picture and the own checks of `make signoff`, which read
-both levels' final netlists, are still from the RTL and flow before
-(`make top THREADS=14` and `signoff run` at `32a05fd`, run record Top routed
-to GDS). Power, gating and drop figures marked placed come from the placed
-netlists (run records Power and clock gating from the bench's activity, and
-Static IR drop on the placed grids). Figures that rest on the typical-only
-SRAM views, placed netlists or estimated parasitics are estimates. Nothing is
-signed off.
+from its rebuild on this RTL and grid, `make slice THREADS=10` at `296e5bb`,
+with the ECO stage's setup round of `e8f10c9`, and from the recorded sign-off
+run on it (run records Slice rebuilt, test clock feed and route repairs, and
+Top rebuilt on the present flow). The top's are from `make top THREADS=14` at
+`17b7023` (the flow of this revision) on those slice views, from the recorded
+`signoff run signoff/fd_top.toml --record` on that top, and from the own
+checks of `make signoff SIGNOFF_RUN=0` on both levels' final netlists (run
+record Top rebuilt on the present flow). Figures that rest on the
+typical-only SRAM views are estimates. Nothing is signed off.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
 | Sustained rate, all 8 ports, chunking active | at least 6.0 at depth 3 to 6 | 6.318 at `BANK_QUEUE_DEPTH` 5 | bench run `workload` |
 | Update port to engine queue, uncontended | at most 8 cycles | 8 | bench run `latency` |
 | Slice size | 24,000 cells | 24,650 cells, buffers and ties aside, at depth 5 | `make slice-synth` |
-| Top size | 16,000 cells | 25,912 (four-entry ingress buffers and held candidate words, about 2,050 flip-flops) | `make top-synth` |
-| Clock, 833 ps at SS | WNS 0 | slice routed (flow's final report after the ECO stage's setup round): setup +5.4 ps, hold +8.9 ps at FF; top rebuilt, routed and extracted: setup -46.3 ps (crossbar send registers and credit counters) and hold -4.0 ps at FF (37 endpoints), +5.3 ps at SS after the ECO's 41 threshold-voltage swaps, hold round stopped while routing; the top's last sign-off run (RTL and flow before) read setup -486.3 ps and hold -354.1 ps at SS | slice: `make slice` at `e8f10c9`; top: `make top` at `e8f10c9` (ECO stage's reports), run record Top rebuilt on the present flow; sign-off run, run record Top routed to GDS |
+| Top size | 16,000 cells | 25,901 (four-entry ingress buffers and held candidate words, about 2,050 flip-flops) | `make top-synth`; sign-off run at `17b7023` |
+| Clock, 833 ps at SS | WNS 0 | slice routed (flow's final report after the ECO stage's setup round): setup +5.4 ps, hold +8.9 ps at FF; top, sign-off run: setup +5.3 ps at SS in every mode, hold -3.6 ps at FF in func (33 ingress entry registers) and -52.0 ps at FF in shift and capture (86 APB-to-core synchronizer and scan paths); flat timing of the whole hierarchy: setup -54.2 ps at SS (slice 2's chunk input registers from the top's chunk words), hold -24.8 ps at FF in func and -52.0 ps in shift and capture | slice: `make slice` at `e8f10c9`; top: `signoff run signoff/fd_top.toml` at `17b7023`; flat: `make signoff` own checks `flat_MODE_CORNER` |
 | Sign-off of the slice | SIGNOFF PASS | OPEN: 26 checks pass (record, drc, lvs, routing, equiv, rtl, gatesim, coverage, mutants, electrical, slack with setup +5.4 ps at SS and hold +8.9 ps at FF, ir at 0.34% and 0.27% against the slice's 0.5%, power 61.51 mW among them); clocks is open: port skew 63.4 ps at SS for one of 551 port registers, the root gate's enable register, behind the one port skew buffer of the tree stage | `signoff run signoff/fd_slice.toml --record` on the slice after the ECO stage's setup round (`e8f10c9`), run record Top rebuilt on the present flow |
-| Sign-off of the top | SIGNOFF PASS | OPEN: 23 checks pass (equiv, rtl, gatesim, bench, coverage, mutants, crossings, clocks, sdc, power 308.6 mW and record among them); slack, routing, drc and lvs (141 routing markers left after the router's fourth pass, 10 shorts), electrical (112 slew misses at SS), ir (3.31% against the top's 1.9%, 2.61% once the bump points were brought up to date) and levels are open. The recorded run read FAIL, since no pending row named the top yet | `signoff run signoff/fd_top.toml` at `32a05fd` (recorded), then again with the rows (`--out build/signoff/fd_top_open`), run record Top routed to GDS |
-| Skew and insertion delay across the hierarchy | 100 ps and 595 ps | rebuilt top, routed and extracted (flow's report, each slice at its own registers' span): 481.5 to 603.8 ps at SS, 122.3 ps, since the slice's registers span 91.8 ps and the tree stage's port skew rule delayed slice 0's clock pin by one buffer (19.6 ps); the own check on the previous final netlists read 180.1 to 833.4 ps (653.4 ps), from 135 crossbar registers the flow then left unclocked and the APB domain counted under `core_clk`; slice alone: 91.8 ps and 340.0 to 431.8 ps | flow's ECO stage report, run record Top rebuilt on the present flow; `make signoff` own check `clock_tree`, run record Top routed to GDS |
+| Sign-off of the top | SIGNOFF PASS | OPEN: 22 checks pass (equiv, rtl, gatesim, bench, coverage, mutants, crossings, clocks with port skew 23.1 ps of 41.65, sdc, power 307.3 mW among them); open, each miss on the pending list: slack (hold, above), routing (91 markers in the western spine), drc (4 M4.AUX.3 there, 312 M4.W.3 inside the south slices' SRAMs), lvs (15 shorts), electrical (10 slew pins at SS, worst 360.3 ps), ir (2.59% and 2.63% against the top's 1.9% share) and levels (the slice is open) | `signoff run signoff/fd_top.toml --record` at `17b7023`, run record Top rebuilt on the present flow |
+| Skew and insertion delay across the hierarchy | 100 ps and 595 ps | own check on the final netlists: registers 455.9 to 579.7 ps at SS, 123.9 ps of skew, insertion 600.5 ps (slice 0's SRAM clock pins); port registers within 41.0 ps of their mean (41.65 allowed); the flow's own report of the top, each slice at its registers' span, reads 481.5 to 603.8 ps and 122.3 ps; slice alone: 91.8 ps and 340.0 to 431.8 ps | `make signoff` own check `clock_tree` at `17b7023`; flow's final report; run record Top rebuilt on the present flow |
 | Coverage | 90% of lines and branches | top 100% and 99.8%, slice 100% and 100% | `signoff run --only coverage` |
 | Floorplan | slices at most 1.5:1, 53% starting utilization, channels at most 12 um | slice 116.1 x 112.86 um at 52.9%, top 264.06 x 318.33 um (1.21 to 1, above the floorplan check's 1.15 for near square, since the spine needs 72.09 um for its east-west routing), channel 11.772 um | `flow/check_floorplan.tcl` |
-| SLVT share | at most 32% of instances | slice 0%, top 12.15%, chip 2.98% (final netlists) | `make signoff` own check `slvt_share` |
-| Clock gating | at least 95% of flops behind a gate | 99.06% (top 96.01%, slice 99.95%), final netlists | `make power-check` in `make signoff` |
+| SLVT share | at most 32% of instances | slice 0%, top 14.00%, chip 3.35% (final netlists) | `make signoff` own check `slvt_share` |
+| Clock gating | at least 95% of flops behind a gate | 99.07% (top 96.01%, slice 99.95%), final netlists | `make power-check` in `make signoff` |
 | Every SRAM disabled through idle | all | 106 enables of 53 SRAMs low through the idle window, final netlists | `make power-check` in `make signoff` |
-| Idle and two-port power | at most 15% and 45% of full load | 9.18% and 48.47% (two-port over its limit) on the final netlists, against 3.21% and 37.45% placed | `make power-check` in `make signoff` |
-| Static IR drop at 1.25 times full load | at most 3% per rail, both levels added | estimate on the final databases: 1.50% VDD, 1.22% VSS; sign-off's drop check, on its own terms, reads the top alone at 2.61% and 2.64% against its 1.9% share and the rebuilt slice at 0.34% and 0.27% against its 0.5% | `make ir-check` in `make signoff`, sign-off runs |
+| Idle and two-port power | at most 15% and 45% of full load | 9.38% and 49.06% (two-port over its limit: 29.35 of 59.82 mW) on the final netlists | `make power-check` in `make signoff` |
+| Static IR drop at 1.25 times full load | at most 3% per rail, both levels added | own estimate on the final databases: 1.37% on VDD (slice 1 with the top's grid), 1.46% on VSS (the top); sign-off's drop check, on its own terms, reads the top alone at 2.59% and 2.63% against its 1.9% share and the slice at 0.34% and 0.27% against its 0.5% | `make ir-check` in `make signoff`, sign-off runs |
 | Port budgets | 330 ps update, 420 ps engine, 5 ns APB | in the SDC, checked by `signoff --early` on both levels | `make check` |
-| Scan | 8 balanced chains a level, top chains through all slices | slice 742 to 743 flops a chain, top 3,835 to 3,839 with the slices (slices 0 to 3, then the top's segment); every chain shifts on the final netlists of both levels | shift test `tests/scan/scan_shift.py` as `make scan-check` runs it in `make signoff` |
+| Scan | 8 balanced chains a level, top chains through all slices | slice 755 to 756 flops a chain, top 3,887 to 3,891 with the slices (slices 0 to 3, then the top's segment); every chain shifts on the final netlists of both levels (`make signoff` at `17b7023`) | shift test `tests/scan/scan_shift.py` as `make scan-check` runs it in `make signoff` |
 
 ## Status
 
@@ -64,32 +59,34 @@ logic no longer starts from a port with half the period (setup -20.8 ps at
 SS, run record First back-end pass). The update-to-queue latency is now 8
 cycles, the specification's bound, and the bench passes at both levels.
 
-The slice is routed to GDS on this RTL and grid. The ECO stage now has a
-setup round that swaps cells on failing paths to a faster threshold voltage
-of the same footprint, so the wires stand (`doc/flow.rst`): on the slice six
-swaps took setup at SS from -10.0 to +5.4 ps with hold unchanged. Its
-sign-off run reads SIGNOFF OPEN with 26 checks passing; only port skew is
-open (`u_clocks.root_enable_reg`, 63.4 ps from the port registers' mean at
-SS, behind the tree stage's one port skew buffer; cause and a trial in run
-record Top rebuilt on the present flow).
+Both levels are routed to GDS by `make` on this RTL and flow, and each has a
+recorded sign-off run with its pending list. The slice reads SIGNOFF OPEN
+with 26 checks passing; only port skew is open
+(`u_clocks.root_enable_reg`, 63.4 ps from the port registers' mean at SS,
+behind the tree stage's one port skew buffer). The top reads SIGNOFF OPEN
+with 22 checks passing: setup passes (+5.3 ps at SS), and hold misses by
+3.6 ps at FF on 33 ingress entry registers in func and by up to 52.0 ps in
+shift and capture, where the APB domain takes `core_clk` through the test
+clock mux and only function mode is repaired. The ECO stage mends timing by
+threshold-voltage swaps on the routed database without new wires; its
+routed buffer round did not converge on the top (1,305 router markers after
+the first pass, then DRT-1231) and is off (`doc/flow.rst`, ECO stage).
 
-The top is being rebuilt on the present flow and slice views (`make top
-THREADS=14`): tree stage setup +3.8 ps and hold -1.0 ps at FF after repair,
-2,819 hold buffers; global route without overflow; detailed routing stopped
-after its fifth pass with 102 markers, all in the western spine; extracted,
-setup -46.3 ps and hold -4.0 ps at FF, and the ECO stage's setup round
-reached +5.3 ps. Its hold round (37 buffers) was stopped in its second routing pass for
-want of time (1,305 markers after the first), so the rebuilt top has no final stage, GDS or sign-off run yet,
-and the own checks of `make signoff` still read the previous final netlists.
-`make signoff` now runs its own checks in three groups side by side.
+`make signoff` runs the project's own checks after the sign-off runs (doc/signoff.rst).
+On the final netlists the X check, scan shift through every chain of both
+levels, SLVT share, clock gating, idle SRAM enables, idle power (9.38%),
+utilization and the drop estimate pass; flat timing fails in every mode
+(setup -54.2 ps at SS into slice 2's chunk input registers, hold -24.8 ps
+at FF in func and -52.0 ps in shift and capture), the clock tree across the
+hierarchy fails (insertion 600.5 ps against 595, skew 123.9 ps against 100) and the
+two-of-eight power is 49.06% against 45%.
 
-Open, in `signoff/pending`: the top's ECO, final stage, GDS and sign-off
-run; its routing markers in the western spine; the clock tree across the
-hierarchy (122.3 ps at SS on the rebuilt top: the slice's own span of 91.8
-ps, the slices' clock pins 11.4 ps apart, and one port skew buffer on slice
-0's clock pin, which the tree stage's rule should not give a hardened
-block); the slice's port skew; the two-of-eight power; the top's drop; the
-ECO round's routing time; and the top's aspect ratio of 1.21.
+Open, in `signoff/pending`: the top's hold misses and flat timing; its
+routing markers and shorts in the western spine; the M4.W.3 markers that the
+top's deck run reads inside the south slices' SRAMs; 10 slew pins; the
+top's drop against its 1.9% share; the clock tree across the hierarchy; the
+slice's port skew; the two-of-eight power; the ECO round's routing; the
+top's aspect ratio of 1.21.
 
 ## Layout of the repository
 
