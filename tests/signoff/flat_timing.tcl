@@ -183,31 +183,20 @@ set left_out 0
 set no_clock {}
 foreach clock [all_clocks] {
   set name [get_name $clock]
-  foreach pin [all_registers -edge_triggered -clock_pins -rise_clock $clock] {
-    if {[is_macro_pin $pin]} {
-      continue
-    }
-    if {![pin_has_clock $pin $name]} {
-      incr left_out
-      if {![llength [get_property $pin clocks]]} {
-        dict set no_clock [get_full_name $pin] 1
+  foreach edge {rise fall} {
+    foreach pin [all_registers -edge_triggered -clock_pins -${edge}_clock $clock] {
+      if {[is_macro_pin $pin]} {
+        continue
       }
-      continue
-    }
-    lappend sinks($name) [list $pin rise register]
-  }
-  foreach pin [all_registers -edge_triggered -clock_pins -fall_clock $clock] {
-    if {[is_macro_pin $pin]} {
-      continue
-    }
-    if {![pin_has_clock $pin $name]} {
-      incr left_out
-      if {![llength [get_property $pin clocks]]} {
-        dict set no_clock [get_full_name $pin] 1
+      if {![pin_has_clock $pin $name]} {
+        incr left_out
+        if {![llength [get_property $pin clocks]]} {
+          dict set no_clock [get_full_name $pin] 1
+        }
+        continue
       }
-      continue
+      lappend sinks($name) [list $pin $edge register]
     }
-    lappend sinks($name) [list $pin fall register]
   }
 }
 puts "$left_out register clock pins left out under a clock that does not reach them in mode $mode"
