@@ -400,3 +400,56 @@ was run again on the same inputs::
 
 Slice 0 is the latest (one port skew buffer on its clock pin, above) and
 slice 2 the earliest; within each slice the registers span about 91 ps.
+
+Development trial: port registers at the slice's tree stage
+------------------------------------------------------------
+
+Not part of the flow of this revision. In a scratch checkout with its own
+build folder (2 threads through the tree stage, 4 for routing), three
+changes together:
+
+- RTL: the root enable's terms other than ``xbar_wake`` kept as one net
+  (``(* keep *) logic root_hold``), so that ``xbar_wake`` (input delay half
+  the period) takes one gate to ``u_clocks.root_enable_reg``;
+- tree stage: before the port skew rule, the registers on port paths
+  (endpoints of paths from data inputs, startpoints of paths to outputs) are
+  pulled toward the registers' mean when the tree put them more than 75% of
+  the port window (31.2 ps) from it: an early one gets a buffer on its clock
+  pin, a late one moves to the net that feeds its clock buffer, never past a
+  clock gate; the port skew rule then adds a buffer only where the register
+  stays inside that window, and leaves hardened blocks' pins alone;
+- a setup false path to hardened blocks' ``scan_in`` pins, as the SI pins
+  have, so that func mode does not time scan inputs into a slice.
+
+Tree stage of the slice::
+
+    cts: port registers round 0, mean 391.1 ps, 0 early and 2 late nets outside 31.2 ps
+    cts: port registers pulled toward the mean: 0 buffers on early ones, 3 clock pins moved up
+    cts: 0 port skew buffers
+    cts slow setup_wns -73.3 setup_tns -73.3 hold_wns 39.8 hold_tns 0.0
+    cts slow registers 6042 insertion_max 426.1 insertion_min 365.5 skew 60.6 mean 388.7
+
+against 1 port skew buffer, setup +6.3 ps and a 91.0 ps span on the flow of
+this revision. The one setup miss is ``xbar_data[38]`` to
+``input_data[24]_reg``, after legalization, through an input buffer and
+four hold buffers that hold repair had added (6,845 hold buffers in all,
+6,401 on the flow of this revision); a scratch session on the trial's
+database read that path's hold at +119.7 ps at FF, so most of those
+buffers are not needed there. At the route stage::
+
+    global_route slow setup_wns -89.8 setup_tns -2731.1 hold_wns 31.9 hold_tns 0.0
+    repaired slow setup_wns -2.8 setup_tns -7.8 hold_wns 44.7 hold_tns 0.0
+    repaired_again slow setup_wns 3.2 setup_tns 0.0 hold_wns 44.7 hold_tns 0.0
+
+(the flow of this revision: -36.0, -30.8 and +4.2 ps). Detailed routing
+at 4 threads read 13,977 markers after its first pass and was stopped in the
+second, 45 minutes in, for want of time. Whether the slice's port skew then
+passes sign-off needs the routed, extracted trial and a sign-off run; the
+top's part (the rule off blocks, the scan false path) was not tried at the
+top.
+
+``make signoff-rejects`` at ``fd8d966`` (the clock tree rule and the folded
+loop in): every own check was rejected on its bad inputs, among them the
+flat timing session (an uncertainty above the period, a missing SPEF) and
+the clock tree check (150 ps of skew, no port registers); ``0 bad inputs
+not rejected``.
