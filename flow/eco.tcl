@@ -36,11 +36,13 @@ if {![info exists eco_setup_margin]} {
 if {![info exists eco_setup_swaps_max]} {
   set eco_setup_swaps_max 400
 }
-proc eco_faster_cell {master} {
+# the same cell in the next flavour along next_of (R to L to SL for speed, SL
+# to L to R for delay), among the flavours loaded; empty where there is none
+proc eco_next_flavour {master next_of} {
   if {![regexp {^(.*)_ASAP7_75t_(R|L|SL)$} $master -> base vt]} {
     return ""
   }
-  set next [dict get {R L L SL SL {}} $vt]
+  set next [dict get $next_of $vt]
   if {$next eq ""} {
     return ""
   }
@@ -50,15 +52,29 @@ proc eco_faster_cell {master} {
   }
   return [get_name [lindex $cell 0]]
 }
-# worst hold slack at FF through an instance's outputs
-proc eco_hold_through {name} {
+proc eco_faster_cell {master} {
+  return [eco_next_flavour $master {R L L SL SL {}}]
+}
+proc eco_slower_cell {master} {
+  return [eco_next_flavour $master {SL L L R R {}}]
+}
+# worst slack through an instance's outputs: hold at FF (min) or setup at SS
+# (max)
+proc eco_worst_through {name path_delay} {
+  set scene [dict get {min fast max slow} $path_delay]
   set worst 1e6
   foreach pin [get_pins -quiet -of_objects [get_cells $name] -filter "direction == output"] {
-    foreach path [find_timing_paths -path_delay min -scenes fast -through $pin -group_path_count 1] {
+    foreach path [find_timing_paths -path_delay $path_delay -scenes $scene -through $pin -group_path_count 1] {
       set worst [expr {min($worst, [get_property $path slack])}]
     }
   }
   return $worst
+}
+proc eco_hold_through {name} {
+  return [eco_worst_through $name min]
+}
+proc eco_setup_through {name} {
+  return [eco_worst_through $name max]
 }
 # the data path's stages that can take a faster flavour, slowest first
 proc eco_setup_candidates {path_end} {
@@ -145,30 +161,6 @@ puts "eco: $setup_swaps cells swapped to a faster flavour for setup, $setup_undo
 # failing endpoint, the first on its path that can take a slower flavour.
 if {![info exists eco_hold_swaps_max]} {
   set eco_hold_swaps_max 400
-}
-proc eco_slower_cell {master} {
-  if {![regexp {^(.*)_ASAP7_75t_(R|L|SL)$} $master -> base vt]} {
-    return ""
-  }
-  set next [dict get {SL L L R R {}} $vt]
-  if {$next eq ""} {
-    return ""
-  }
-  set cell [get_lib_cells -quiet */${base}_ASAP7_75t_$next]
-  if {$cell eq ""} {
-    return ""
-  }
-  return [get_name [lindex $cell 0]]
-}
-# worst setup slack at SS through an instance's outputs
-proc eco_setup_through {name} {
-  set worst 1e6
-  foreach pin [get_pins -quiet -of_objects [get_cells $name] -filter "direction == output"] {
-    foreach path [find_timing_paths -path_delay max -scenes slow -through $pin -group_path_count 1] {
-      set worst [expr {min($worst, [get_property $path slack])}]
-    }
-  }
-  return $worst
 }
 # the data path's stages that can take a slower flavour, in path order
 proc eco_hold_candidates {path_end} {
