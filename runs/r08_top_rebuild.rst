@@ -249,6 +249,12 @@ So the top keeps 35 hold endpoints under 0 ps at FF (worst -4.0 ps, total
 the tree stage (a hold margin that counts these scan paths, or the port
 registers pulled toward the mean), not this stage.
 
+The ECO script was then reorganized (``7138467``: one procedure for the next
+flavour and one for the worst slack through a cell); ``make slice-eco`` and
+``make top-eco`` ran again and both databases came out identical byte for
+byte, so the final stages, GDS and sign-off runs below stand for that
+revision too.
+
 Top, final stage and GDS
 ------------------------
 
