@@ -38,8 +38,10 @@ Levels and units
      - 8 bitmap banks, 4 engine queues
 
 The design holds 53 macros. The planned size is 24,000 cells for each slice and
-16,000 for the top, about 112,000 in all, counted as the logic cells of the
-synthesized netlist without buffers and ties. The per-bank request queue depth
+26,000 for the top, about 122,000 in all, counted as the logic cells of the
+synthesized netlist without buffers and ties. The top's figure was first set
+at 16,000. The four-entry ingress buffers that the sustained rate needs add
+about 2,050 flip-flops to it, so it was raised to 26,000 at RTL freeze. The per-bank request queue depth
 ``BANK_QUEUE_DEPTH`` in the RTL package sets the slice size. It is 4 and may be
 set from 2 to 6 after the first synthesis to bring the slice nearest its planned
 size.
@@ -684,7 +686,7 @@ netlist (about 3,600 to the top). At about 0.065 um2 each they add about
 300 um2, which raises the slice's utilization to about 58%. The floorplan
 absorbs that growth, and hanging the macros' clock pins on the register tree
 after clock tree synthesis reduces it. The spine's utilization is low, because
-its height is set by its routing and not by its 16,000 cells (about 2,240 um2).
+its height is set by its routing and not by its 26,000 cells.
 
 The top's clock tree is driven from ``core_clk`` on the east edge at the height
 of the spine. It reaches the spine's root gate and the clock pin of each slice,

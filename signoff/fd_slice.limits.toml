@@ -1,9 +1,9 @@
 kind = "block"
 kit = "asap7"
-cells = 48000
+cells = 24000
 
 [limits]
-ir_drop_pct = 0.5
+ir_drop_pct = 0.4
 
 [routing]
 top_layer = "M6"
@@ -20,3 +20,12 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.010, 0.025]
+
+[[goal]]
+figure = "die_area_um2"
+max = 13150
+
+[[goal]]
+figure = "aspect_ratio"
+value = "max(die_width_um, die_height_um) / min(die_width_um, die_height_um)"
+max = 1.5

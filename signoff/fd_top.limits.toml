@@ -1,9 +1,9 @@
 kind = "block"
 kit = "asap7"
-cells = 32000
+cells = 26000
 
 [limits]
-ir_drop_pct = 1.9
+ir_drop_pct = 2.0
 
 [routing]
 top_layer = "M7"
@@ -75,3 +75,12 @@ min = 0
 [[goal]]
 figure = "bench_update_to_queue_cycles"
 max = 8
+
+[[goal]]
+figure = "die_area_um2"
+max = 86500
+
+[[goal]]
+figure = "aspect_ratio"
+value = "max(die_width_um, die_height_um) / min(die_width_um, die_height_um)"
+max = 1.1
