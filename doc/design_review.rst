@@ -32,7 +32,9 @@ Run names are those of the testbench, and the two Murphi models run under
        gate starts at the stage-1 registers, and its enable register loads from
        the raw ``upd_valid`` ports.
      - ``isolated`` on RTL and on both netlists
-     - Passes on RTL; netlists planned
+     - Passes on RTL, and on the synthesized and final netlists in the
+       recorded sign-off runs of ``fd_slice`` (``e8f10c9``) and ``fd_top``
+       (``17b7023``)
    * - R2
      - One high-degree activation into an idle design. The spine closes once
        lane credits are home, so ``split_valid`` meets a stopped spine and the
@@ -58,7 +60,10 @@ Run names are those of the testbench, and the two Murphi models run under
        The minimum reset length is derived in core edges.
      - ``gatesim`` check from random and all-ones starts, four-state
        simulation of both levels with no control output unknown after reset
-     - Planned
+     - ``gatesim`` passes in the recorded sign-off runs of ``fd_slice``
+       (``e8f10c9``) and ``fd_top`` (``17b7023``), on the synthesized and final
+       netlists from three random starts and from all ones. The four-state simulation is not part of
+       those runs.
    * - R4
      - After one BIST run a start toggle is 1 on both sides. An APB reset
        alone returns it to 0, and the core sees an edge and starts March C-

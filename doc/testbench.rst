@@ -113,7 +113,8 @@ Runs
 
 Each run is one entry of ``plusargs``, and the bench adds no parameter of its
 own. The run passes when its last line is ``BENCH PASS``. A run stops at the
-third error, at its watchdog or at an APB time-out with ``BENCH FAIL``.
+third error, at its watchdog or at an APB time-out with ``BENCH FAIL``. A
+failed assertion in the RTL stops the run at once with an error.
 
 .. list-table::
    :header-rows: 1
@@ -340,12 +341,13 @@ command, at each level with its own configuration::
 The twelve runs take 7.6 s together on the RTL of the top level, against the
 sign-off command's limit of 40 s (``signoff run signoff/fd_top.toml --only
 design,bench``). The bars are 90 % of lines and of branches, 26 of 30 mutants in all and 14 of
-20 in control logic, and the mutants are the command's default draw. The
-second push of the bank request queue (``fd_bank_queue``) is excluded from
-coverage at both levels, because an activation in one lane waits for every
-older activation of its bank in the other lane, so the two lanes never
-request one bank in the same cycle. The one branch left uncovered at the top
-is the response state of the APB block without an access phase
+20 in control logic, and the mutants are the command's default draw. An
+activation in one lane waits for every older activation of its bank in the
+other lane, so the two lanes never request one bank in the same cycle. The
+assertion ``lanes_apart`` in each bank (``fd_bank``) fails the run if they do.
+The bank request queue (``fd_bank_queue``) therefore has a single push port,
+and no part of it is excluded from coverage. The one branch left uncovered at
+the top is the response state of the APB block without an access phase
 (``fd_apb``). APB3 holds ``apb_psel`` and ``apb_penable`` high until
 ``apb_pready``, so that state always ends on an access phase. It is not
 excluded, because the exclusion would also take out the arm that the runs

@@ -40,11 +40,9 @@ module fd_bank
 );
 
   logic             queue_empty;
-  logic             queue_room_one;
-  logic             queue_room_two;
+  logic             queue_room;
   logic [WIDTH-1:0] queue_head;
-  logic             push_first;
-  logic             push_second;
+  logic             push;
   logic [WIDTH-1:0] push_data;
 
   logic             can_issue;
@@ -85,33 +83,33 @@ module fd_bank
   // issue only with room in the survivor buffer for this read and the one in flight
   assign can_issue = !hold && !write_valid && (survivor_count == 2'd0 || (survivor_count == 2'd1 && !access_valid));
 
-  // lane 1 never passes lane 0 on the same bank
-  assign request_accept[0] = request_valid[0] && !hold && queue_room_one;
-  assign request_accept[1] = request_valid[1] && !hold && (request_valid[0] ? queue_room_two : queue_room_one);
+  // The lanes keep the order of arrival of each bank, so at most one lane
+  // requests this bank in a cycle and the queue takes one push.
+  assign request_accept[0] = request_valid[0] && !hold && queue_room;
+  assign request_accept[1] = request_valid[1] && !hold && queue_room;
+
+  lanes_apart: assert property (@(posedge clk) disable iff (reset) !(request_valid[0] && request_valid[1]))
+    else $error("both lanes request one bank in the same cycle");
 
   assign issue = can_issue && (!queue_empty || request_valid[0] || request_valid[1]);
   assign issue_data = !queue_empty ? queue_head : (request_valid[0] ? request_data[0] : request_data[1]);
 
   // request queue, where a bypass enters and leaves in the same cycle
-  assign push_first = request_accept[0] || request_accept[1];
-  assign push_second = request_accept[0] && request_accept[1];
+  assign push = request_accept[0] || request_accept[1];
   assign push_data = request_valid[0] ? request_data[0] : request_data[1];
 
   fd_bank_queue #(
     .DEPTH(BANK_QUEUE_DEPTH),
     .WIDTH(WIDTH)
   ) u_queue (
-    .clk        (clk),
-    .reset      (reset),
-    .push_first (push_first),
-    .push_second(push_second),
-    .first_data (push_data),
-    .second_data(request_data[1]),
-    .pop        (issue),
-    .empty      (queue_empty),
-    .room_one   (queue_room_one),
-    .room_two   (queue_room_two),
-    .head       (queue_head)
+    .clk      (clk),
+    .reset    (reset),
+    .push     (push),
+    .push_data(push_data),
+    .pop      (issue),
+    .empty    (queue_empty),
+    .room     (queue_room),
+    .head     (queue_head)
   );
 
   // address matches against the read in flight, one per source ahead of the issue mux
