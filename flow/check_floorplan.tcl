@@ -248,7 +248,7 @@ if {$::env(LEVEL) eq "fd_slice"} {
   expect [expr {[llength $macros] == 12}] "[llength $macros] macros (12)"
   expect_pins_face_logic $macros
 } else {
-  expect [expr {$aspect <= 1.15}] [format "aspect ratio %.2f (near square, at most 1.15)" $aspect]
+  expect [expr {$aspect <= 1.1}] [format "aspect ratio %.2f (near square, at most 1.1)" $aspect]
 
   # slices: two rows, the south row mirrored about the x axis
   set slices {}

@@ -16,8 +16,10 @@ set blocks {}
 set scan_pairs {DFFHQNx1_ASAP7_75t_R SDFHx1_ASAP7_75t_R}
 
 # floorplan
-set die_area {0 0 116.1 112.86}
-set core_area {1.08 1.08 115.02 111.78}
+# 2,296 sites by 374 rows, wider than high so that the top comes out near
+# square around its 72 um spine
+set die_area {0 0 123.984 100.98}
+set core_area {1.08 1.08 122.904 99.9}
 set macro_halo 2.0
 set pin_layers {M4 M5}
 set grid_check_args {}

@@ -76,17 +76,18 @@ define_pdn_grid -name sram -voltage_domains CORE -macro -cells fakeram7_256x32 \
   -halo "$macro_halo $macro_halo $macro_halo $macro_halo"
 add_pdn_connect -grid sram -layers {M4 M5}
 
-# Sign-off draws 7.5 mW from each engine queue, its Liberty power with
-# macro_mw on top, and its drop analysis feeds each M4 pin at the pin's middle.
-# The queues get pairs of 0.216 um straps of their own, one pair over that
-# middle. At this width the straps take bar vias of 16 cuts onto each pin,
-# where the core's 0.12 um straps took 2.
-set queue_strap 0.216
-set queue_pitch 2.688
+# Sign-off's drop analysis feeds each engine queue's M4 pins at their middle,
+# so the queues get five pairs of straps of their own, one pair over that
+# middle, at half the core's pitch, all within the pins' length. They are 0.12 um wide like the core's: at 0.216 um
+# pdngen drops bar vias whose 0.216 x 0.096 um M4 pads break M4.W.3 wherever
+# the queue's pins are not drawn, as inside the slice at the top.
+set queue_strap 0.12
+set queue_pitch 1.344
 set queue_middle [expr {[[[ord::get_db] findMaster fakeregfile_64x64] getWidth] / 2.0 / $dbu}]
 define_pdn_grid -name queue -voltage_domains CORE -macro -cells fakeregfile_64x64 \
   -halo "$macro_halo $macro_halo $macro_halo $macro_halo"
 add_pdn_stripe -grid queue -layer M5 -width $queue_strap -spacing $m5_spacing -pitch $queue_pitch \
-  -offset [expr {$queue_middle - $queue_pitch - ($queue_strap + $m5_spacing) / 2}] -starts_with POWER
+  -offset [expr {$queue_middle - 2 * $queue_pitch - ($queue_strap + $m5_spacing) / 2}] -number_of_straps 5 \
+  -starts_with POWER
 add_pdn_connect -grid queue -layers {M4 M5}
 add_pdn_connect -grid queue -layers {M5 M6}

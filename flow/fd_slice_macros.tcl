@@ -98,9 +98,13 @@ proc bus_bits {bus first last} {
   return $names
 }
 
-# Spine edge (south), west to east: chunk input and lane 0, then control,
-# status, scan and reset beside the clock at the middle, then lane 1 and the
-# split return. Engine pins (north) sit above their own columns.
+# Spine edge (south), west to east: chunk input and lane 0, the clock at the
+# middle with the wake input beside it, lane 1, then control, status, scan,
+# reset and the split return. Lane 1 starts at the middle so that its pins
+# stay as near the top's west ingress as on the narrower slice, since the
+# crossbar's grant path has no cycle to spare. The east end stays clear for
+# the top's chunk queues, which stand in the spine east of the pins. Engine
+# pins (north) sit above their own columns.
 proc place_level_pins {} {
   global die_area core_area pin_layers
   lassign $die_area die_x0 die_y0 die_x1 die_y1
@@ -111,11 +115,11 @@ proc place_level_pins {} {
   place_pin -pin_name core_clk -layer [lindex $pin_layers 1] -location [list $middle $die_y0] -pin_size {0.024 0.4}
 
   set west [concat [ports_matching {chunk_*}] xbar_valid\[0\] xbar_credit\[0\] [bus_bits xbar_data 0 63]]
-  set control [ports_matching {cfg_* stat_* scan_* core_rst_n xbar_wake}]
-  set east [concat xbar_valid\[1\] xbar_credit\[1\] [bus_bits xbar_data 64 127] [ports_matching {split_*}]]
-  set_io_pin_constraint -pin_names $west -region bottom:[expr {$core_x0 + 2}]-[expr {$middle - 22}]
-  set_io_pin_constraint -pin_names $control -region bottom:[expr {$middle - 20}]-[expr {$middle + 20}]
-  set_io_pin_constraint -pin_names $east -region bottom:[expr {$middle + 22}]-[expr {$core_x1 - 2}]
+  set lane [concat xbar_wake xbar_valid\[1\] xbar_credit\[1\] [bus_bits xbar_data 64 127]]
+  set east [concat [ports_matching {cfg_* stat_* scan_* core_rst_n}] [ports_matching {split_*}]]
+  set_io_pin_constraint -pin_names $west -region bottom:[expr {$core_x0 + 2}]-[expr {$middle - 2}]
+  set_io_pin_constraint -pin_names $lane -region bottom:[expr {$middle + 2}]-[expr {$middle + 24}]
+  set_io_pin_constraint -pin_names $east -region bottom:[expr {$middle + 26}]-[expr {$core_x1 - 13}]
 
   foreach q {0 1 2 3} {
     set pins [concat eng_valid\[$q\] eng_credit\[$q\] [bus_bits eng_data [expr {64 * $q}] [expr {64 * $q + 63}]]]

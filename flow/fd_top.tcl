@@ -19,9 +19,9 @@ set scan_pairs {DFFHQNx1_ASAP7_75t_R SDFHx1_ASAP7_75t_R}
 # The spine is 267 rows (72.09 um) high. At 44 um its M2 to M6 tracks could not
 # carry the crossbar's east-west traffic (about 1,500 nets cross its western
 # half) once an SRAM stood in it.
-set die_area {0 0 264.06 318.33}
-set core_area {1.08 1.08 262.98 317.25}
-set slice_origins {0 {10.08 195.21} 1 {137.952 195.21} 2 {10.08 10.26} 3 {137.952 10.26}}
+set die_area {0 0 279.828 294.57}
+set core_area {1.08 1.08 278.748 293.49}
+set slice_origins {0 {10.08 183.33} 1 {145.824 183.33} 2 {10.08 10.26} 3 {145.824 10.26}}
 set macro_halo 2.0
 set pin_layers {M4 M5}
 # the top is fed from bumps, which the grid check does not see
@@ -45,6 +45,7 @@ set bump_pad 16.0
 # latency that the slices' registers are matched to
 set clock_gate_master ICGx4_ASAP7_75t_SL
 set clock_root_buffer BUFx16f_ASAP7_75t_SL
+set clock_port_buffer BUFx16f_ASAP7_75t_SL
 set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 set clock_cluster_size 20
 set clock_cluster_diameter 20

@@ -1,11 +1,18 @@
 # Bumps at a 50 um pitch over the whole die, VDD and VSS in a checkerboard,
-# centred on the die
+# centred on the die, as many as fit with their pads inside it. An edge more
+# than half a pitch beyond the outer bumps leaves cells under no bump.
 lassign $die_area die_x0 die_y0 die_x1 die_y1
 lassign $core_area core_x0 core_y0 core_x1 core_y1
-set bump_columns [expr {int(($die_x1 - $die_x0) / $bump_pitch)}]
-set bump_rows [expr {int(($die_y1 - $die_y0) / $bump_pitch)}]
+set bump_columns [expr {int(floor(($die_x1 - $die_x0 - $bump_pad) / $bump_pitch)) + 1}]
+set bump_rows [expr {int(floor(($die_y1 - $die_y0 - $bump_pad) / $bump_pitch)) + 1}]
 set bump_x0 [expr {($die_x0 + $die_x1 - ($bump_columns - 1) * $bump_pitch) / 2.0}]
 set bump_y0 [expr {($die_y0 + $die_y1 - ($bump_rows - 1) * $bump_pitch) / 2.0}]
+foreach {axis margin} [list x [expr {$bump_x0 - $die_x0}] y [expr {$bump_y0 - $die_y0}]] {
+  if {$margin > $bump_pitch / 2.0} {
+    fail [format "die edge in %s lies %.2f um beyond the outer bumps, more than half the %.1f um pitch" \
+      $axis $margin $bump_pitch]
+  }
+}
 
 # cell rails with M5 and M6 straps in the spine and the channels
 define_pdn_grid -name core -voltage_domains CORE
