@@ -31,6 +31,16 @@ proc free_scan_enable {} {
   set_false_path -from [get_ports scan_en]
   if {[llength [all_clocks]] > 1} {
     set_false_path -setup -to [get_pins -hierarchical */SI]
+    # a hardened block's scan inputs lead only to its chains' SI pins
+    set block_scan {}
+    foreach inst [[block] getInsts] {
+      if {[[$inst getMaster] isBlock]} {
+        lappend block_scan {*}[get_pins -quiet [$inst getName]/scan_in*]
+      }
+    }
+    if {[llength $block_scan]} {
+      set_false_path -setup -to $block_scan
+    }
   }
 }
 

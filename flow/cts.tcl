@@ -70,6 +70,29 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
   -sink_clustering_max_diameter $clock_cluster_diameter {*}$clock_tree_args -repair_clock_nets
 
+# A buffer beside the clock pin drives the wire to the root. From the port's
+# own weak driver that wire grew with the die, and every register with it.
+if {[info exists clock_port_buffer]} {
+  set pin_box [[lindex [[[block] findBTerm core_clk] getBPins] 0] getBBox]
+  set core [[block] getCoreArea]
+  set x [expr {min(max(([$pin_box xMin] + [$pin_box xMax]) / 2, [$core xMin]), [$core xMax])}]
+  set y [expr {min(max(([$pin_box yMin] + [$pin_box yMax]) / 2, [$core yMin]), [$core yMax])}]
+  set loads {}
+  foreach iterm [$clock_port_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  set port_buffer_net [new_clock_buffer $clock_port_buffer clock_port_buffer $x $y $clock_port_net]
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $port_buffer_net
+  }
+  set dbu [[block] getDbUnitsPerMicron]
+  puts [format "cts: clock port buffer %s at %.2f %.2f um, %d loads moved" $clock_port_buffer \
+    [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] [llength $loads]]
+}
+
 # nets of a branch that drive registers, without crossing a clock gate
 proc register_nets {net} {
   set found {}
@@ -609,18 +632,148 @@ repair_design
 set_case_analysis 0 [get_ports scan_mode]
 repair_timing -setup -setup_margin $setup_margin -sequence "unbuffer,sizeup,swap,buffer,vt_swap"
 
+# Sign-off holds the registers on port paths within 5% of the period of the
+# registers' mean clock arrival (port_skew_window). Those that the tree put
+# outside a guarded window are pulled toward the mean: an early one gets a
+# buffer on its clock pin, a late one moves to the net that feeds its clock
+# buffer, one buffer earlier. A clock gate's output is never left, so that
+# gating stands.
+if {![info exists port_skew_window]} {
+  set port_skew_window [expr {0.05 * $clock_period}]
+}
+if {![info exists port_skew_guard]} {
+  set port_skew_guard 0.75
+}
+if {![info exists port_skew_step]} {
+  set port_skew_step 25.0
+}
+set port_skew_allowed [expr {$port_skew_window * $port_skew_guard}]
+
+# clock pins of the registers that start or end a path at a data port, as
+# names, blocks aside
+proc port_register_clock_pins {} {
+  set skip [::clock_arrival::macros]
+  set cells {}
+  foreach path [find_timing_paths -path_delay max -from [all_inputs -no_clocks] -group_path_count 1000000 \
+    -endpoint_path_count 1] {
+    lappend cells [get_cells -quiet -of_objects [get_property $path endpoint]]
+  }
+  foreach path [find_timing_paths -path_delay max -to [all_outputs] -group_path_count 1000000 \
+    -endpoint_path_count 1000 -unique_paths_to_endpoint] {
+    lappend cells [get_cells -quiet -of_objects [get_property $path startpoint]]
+  }
+  set found {}
+  foreach cell $cells {
+    if {$cell eq ""} {
+      continue
+    }
+    if {[get_property $cell ref_name] in $skip} {
+      continue
+    }
+    foreach pin [get_pins -quiet -of_objects $cell -filter "is_register_clock"] {
+      dict set found [get_full_name $pin] 1
+    }
+  }
+  return [dict keys $found]
+}
+
+# slow-corner arrival of every register clock pin, by name, and their mean
+proc register_arrivals {} {
+  set arrivals {}
+  dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] core_clk] {
+    dict set arrivals [get_full_name $pin] [expr {[dict get $corners slow] * 1e12}]
+  }
+  set values [dict values $arrivals]
+  return [list $arrivals [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]]
+}
+
+set port_pins [port_register_clock_pins]
+set pulled_early 0
+set pulled_late 0
+for {set round 0} {$round < 4} {incr round} {
+  estimate_parasitics -placement
+  lassign [register_arrivals] arrivals mean
+  set early {}
+  set late {}
+  foreach pin $port_pins {
+    if {![dict exists $arrivals $pin]} {
+      continue
+    }
+    set offset [expr {[dict get $arrivals $pin] - $mean}]
+    set net [get_full_name [get_nets -of_objects [get_pins $pin]]]
+    if {$offset < -$port_skew_allowed} {
+      dict lappend early $net $pin
+    } elseif {$offset > $port_skew_allowed} {
+      dict lappend late $net $pin
+    }
+  }
+  puts [format "cts: port registers round %d, mean %.1f ps, %d early and %d late nets outside %.1f ps" \
+    $round $mean [dict size $early] [dict size $late] $port_skew_allowed]
+  if {![dict size $early] && ![dict size $late]} {
+    break
+  }
+  set moved 0
+  dict for {net pins} $early {
+    insert_buffer -buffer_cell $port_skew_buffer -net $net -load_pins [get_pins $pins] \
+      -buffer_name port_pull_$pulled_early -net_name port_pull_$pulled_early
+    incr pulled_early
+    incr moved
+  }
+  dict for {net pins} $late {
+    set db_net [[block] findNet $net]
+    set driver [$db_net getFirstOutput]
+    if {$driver eq "NULL" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
+      continue
+    }
+    set parent [[[$driver getInst] findITerm A] getNet]
+    if {$parent eq "NULL"} {
+      continue
+    }
+    # through the timer's own edit commands, so that its clock network
+    # follows
+    foreach pin $pins {
+      disconnect_pin $net $pin
+      connect_pin [$parent getName] $pin
+      incr pulled_late
+    }
+    incr moved
+  }
+  if {!$moved} {
+    break
+  }
+  set_placement_padding -global -left 0 -right 0
+  detailed_placement
+}
+puts "cts: port registers pulled toward the mean: $pulled_early buffers on early ones, $pulled_late clock pins moved up"
+
 # Registers that an input port still reaches late get their clock one buffer
-# later, a skew that keeps them inside the port window around the mean.
+# later, a skew that keeps them inside the port window around the mean: one
+# already within a buffer of the window's late edge is left to repair. A
+# hardened block's pins are left alone; its registers sit behind its own tree.
+lassign [register_arrivals] arrivals mean
+set skip_masters [::clock_arrival::macros]
 set late {}
+set kept 0
 foreach path [find_timing_paths -path_delay max -scenes slow -group_path_count 1000 -endpoint_path_count 1 -slack_max 0] {
   if {[llength [get_ports -quiet [get_full_name [get_property $path startpoint]]]] == 0} {
     continue
   }
-  set clock_pin [get_pins -quiet -of_objects [get_cells -of_objects [get_property $path endpoint]] -filter "is_register_clock"]
-  if {$clock_pin ne ""} {
-    dict lappend late [get_full_name [get_nets -of_objects $clock_pin]] [get_full_name $clock_pin]
+  set cell [get_cells -of_objects [get_property $path endpoint]]
+  if {[get_property $cell ref_name] in $skip_masters} {
+    continue
   }
+  set clock_pin [get_pins -quiet -of_objects $cell -filter "is_register_clock"]
+  if {$clock_pin eq ""} {
+    continue
+  }
+  set name [get_full_name $clock_pin]
+  if {[dict exists $arrivals $name] && [dict get $arrivals $name] + $port_skew_step > $mean + $port_skew_allowed} {
+    incr kept
+    continue
+  }
+  dict lappend late [get_full_name [get_nets -of_objects $clock_pin]] $name
 }
+puts "cts: $kept late input registers left to repair, near the port window's edge"
 set index 0
 dict for {net pins} $late {
   insert_buffer -buffer_cell $port_skew_buffer -net $net -load_pins [get_pins $pins] \

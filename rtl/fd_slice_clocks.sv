@@ -30,6 +30,12 @@ module fd_slice_clocks (
   logic root_enable;
   logic open_all;
 
+  // The enable's terms other than xbar_wake form one net ahead of the last
+  // OR, so that xbar_wake, which arrives half a period into the cycle, takes
+  // one gate to the register and not the deep end of a merged OR tree.
+  (* keep *) logic root_hold;
+  assign root_hold = wake_arrival || slice_active || !root_gate_en || clock_on;
+
   // reset boundary register
   always_ff @(posedge core_clk) begin
     reset <= !core_rst_n;
@@ -41,7 +47,7 @@ module fd_slice_clocks (
       root_enable <= 1'b1;
       wake_arrival <= 1'b1;
     end else begin
-      root_enable <= xbar_wake || wake_arrival || slice_active || !root_gate_en || clock_on;
+      root_enable <= xbar_wake || root_hold;
       wake_arrival <= xbar_wake;
     end
   end
