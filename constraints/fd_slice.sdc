@@ -40,8 +40,8 @@ set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeregfile_64x64]
 # drivers and loads
 if {![info exists ::env(SDC_TIMING_MODEL)]} {
   set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+  set_load 10 [all_outputs]
 }
-set_load 10 [all_outputs]
 
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival core_clk]

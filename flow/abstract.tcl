@@ -1,8 +1,10 @@
 source $::env(FLOW_DIR)/load.tcl
 
 # One corner a session: with several loaded, every view would get the slow
-# clock-to-output. The SDC leaves out the driving cell, which the model would
-# otherwise count into every arc.
+# clock-to-output. The SDC leaves out the driving cell and the output load,
+# which the model would otherwise count into every arc. With the 10 fF load
+# left in, an output arc read about 14 ps late at FF, which hid hold misses
+# at the top.
 set corner $::env(CORNER)
 set ::env(SDC_TIMING_MODEL) 1
 read_libraries $corner

@@ -85,14 +85,55 @@ foreach slice $slices {
 }
 
 # constraints of the top
+# The top's SDC counts its port budgets from at_mean_arrival, the mean over
+# the registers in the session. Linked flat, that mean would take in the
+# slices' registers and the macros' clock pins and lie about 24 ps (FF) and
+# 12 ps (SS) ahead of the top's own registers, and every port budget would move
+# by as much. all_registers therefore lists the top's own registers only while
+# the SDC is read, as in the top's own timing.
+set slice_names [lmap slice $slices { get_full_name $slice }]
+proc is_top_register {pin} {
+  set name [get_full_name $pin]
+  foreach slice $::slice_names {
+    if {[string match $slice/* $name]} {
+      return 0
+    }
+  }
+  return [expr {[get_property [get_cells -of_objects $pin] ref_name] ni $::project_macros}]
+}
+rename ::sta::all_registers ::sta::all_registers_flat
+proc ::sta::all_registers {args} {
+  lmap pin [::sta::all_registers_flat {*}$args] {
+    if {![::is_top_register $pin]} {
+      continue
+    }
+    set pin
+  }
+}
 set ::SIGNOFF_MODE $mode
 set ::env(SIGNOFF_MODE) $mode
 set ::clock_tree_built [env_value CLOCK_TREE]
 foreach sdc $sdc_files {
   read_sdc $sdc
 }
+rename ::sta::all_registers {}
+rename ::sta::all_registers_flat ::sta::all_registers
 if {$::clock_tree_built} {
   set_propagated_clock [all_clocks]
+}
+
+# reference pins of the port budgets
+set budget_clocks {}
+foreach key [lsort [array names ::clock_arrival::chosen]] {
+  regexp {^([^,]+),(.*)$} $key -> clock pin
+  puts "port budgets on $clock count from $pin"
+  if {![is_top_register [get_pins $pin]]} {
+    fail "the port budgets on $clock count from $pin, which is no register of the top"
+  }
+  lappend budget_clocks $clock
+}
+if {$::clock_tree_built && "core_clk" ni $budget_clocks} {
+  fail "the port budgets on core_clk have no reference pin, although the clock tree is built"
 }
 
 # The top's SDC derates only the macros of the top. The slice's bank macro has
