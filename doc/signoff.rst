@@ -161,8 +161,12 @@ In the placed netlists 135 registers of the crossbar have no clock arrival
 without it.
 
 The top's SDC derates only the top's macros by 10%. The session gives
-``fakeram7_256x32`` the same derate, as the slice's SDC does. ``at_mean_arrival``
-in the top's SDC takes the mean over the registers of both levels here. Clocks
+``fakeram7_256x32`` the same derate, as the slice's SDC does. While the SDC is
+read, ``at_mean_arrival`` sees only the top's own registers, as in the top's
+run, so that the port budgets count from the same reference. Over the
+registers of both levels the mean came about 23 ps earlier at FF, which read
+hold at -24.8 ps on the update ports' entry registers against -1.8 ps in the
+top's run. A session fails when the reference is no register of the top. Clocks
 are propagated once the tree is built. A session fails on a negative slack, on
 a loaded net without parasitics, on a register or macro clock pin that no clock
 reaches, and on an unclocked register, a loop or a bad generated clock that
