@@ -248,15 +248,23 @@ if {$macro_clock_hookup eq "arrival"} {
   }
 }
 
-# Blocks' clock pins: a trunk buffer beside the tree's root buffer, and one
-# buffer beside each block's pin. The trim below then delays the blocks or the
+# Blocks' clock pins: a trunk buffer at the centre of the pins, so that its
+# wires to them are alike, and one buffer beside each block's pin. Beside the
+# root buffer the trunk left the four slices' pins 11.4 ps apart. The trim below then delays the blocks or the
 # registers, whichever come early.
 if {[llength $held_blocks]} {
   set root [[block] findInst clkbuf_0_core_clk]
   if {$root eq "NULL"} {
     fail "no root buffer clkbuf_0_core_clk"
   }
-  lassign [[$root findITerm A] getAvgXY] ok x y
+  set pin_count [expr {[llength $held_blocks] / 2}]
+  set x 0
+  set y 0
+  foreach {iterm net} $held_blocks {
+    lassign [$iterm getAvgXY] ok pin_x pin_y
+    set x [expr {$x + $pin_x / double($pin_count)}]
+    set y [expr {$y + $pin_y / double($pin_count)}]
+  }
   set trunk [new_clock_buffer $clock_root_buffer block_clock_trunk $x $y [[$root findITerm A] getNet]]
   set index 0
   foreach {iterm net} $held_blocks {
