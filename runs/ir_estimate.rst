@@ -203,6 +203,74 @@ top with seven of every eight M8 straps taken out read 4.18% on VSS at 1.25
 times full load, and a top run without the slice's result stopped with an
 error.
 
+On the final netlists
+---------------------
+
+The last ``make ir-check`` took the final databases of both levels, their
+SS parasitics and the workload run's activity on the final netlists::
+
+  fd_slice cell_power_mw 8.443   total_power_mw 25.243
+  fd_slice VDD_drop_pct 0.396   VDD_worst_pin clkbuf_leaf_5_root_clk/VDD M1 32.9400 26.1900
+  fd_top   cell_power_mw 26.131   total_power_mw 136.503
+  fd_top   VDD_at_u_slice1_drop_pct_with_block 1.099   VDD_at_u_slice1_drop_pct_at_1.25 1.374 pass
+  fd_top   VSS_drop_pct 1.165   VSS_drop_pct_at_1.25 1.457 pass
+
+Every SRAM draws the specification's power of an accessed macro in every
+cycle, as in the specification's grid derivation, so the disabled figure is
+not used. The top adds the slice's own worst drop at the pins of each slice.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Rail
+     - Full load (%)
+     - 1.25 times full load (%)
+   * - ``fd_slice``
+     - VDD
+     - 0.40
+     - 0.50
+   * - ``fd_slice``
+     - VSS
+     - 0.26
+     - 0.33
+   * - ``fd_top``, own cells
+     - VDD
+     - 1.09
+     - 1.36
+   * - ``fd_top``, own cells
+     - VSS
+     - 1.17
+     - 1.46
+   * - both levels, at the slices' pins
+     - VDD
+     - 1.10
+     - 1.37
+   * - both levels, at the slices' pins
+     - VSS
+     - 0.92
+     - 1.15
+
+Sign-off's drop check, run on both levels with ``--only power,ir`` and the
+present configurations, reads the same grids at TT against 0.7 V, with each
+SRAM at its Liberty power over the workload window. The slice's run reads
+0.405% on VDD (2.83 mV) against the slice's limit of 0.4%, at the same leaf
+clock buffer as the estimate's 0.396%, although its SRAMs draw 39.8 mW
+against the estimate's 16.8 mW. The slice's miss therefore comes from the
+cells around that buffer and not from the SRAMs' power. Over the whole run,
+with the specification's power added to Liberty's, it had read 0.337%.
+
+The top's run reads 2.60% on VDD and 2.64% on VSS against its limit of
+2.0%, at the pins of slices 3 and 2, with 309.3 mW through its grid (each
+slice at the 61.51 mW of the slice's recorded run, against 50.31 mW in the
+slice's run over the window, and the spine's register files at about 6.6 mW
+each). The estimate puts 136.5 mW through the same grid and reads 0.70% and
+0.66% at the slices' pins. With the specification's SRAM power, sign-off's
+top would carry about 149 mW (top cells 30.3, spine SRAMs 9.4, four slices
+at 10.5 mW of cells and 16.8 mW of SRAMs), and its drop, scaled with the
+current, would be about 1.3%. The top misses its limit because of the
+SRAMs' Liberty power. The scaling is an estimate and was not run.
+
 Limits of the analysis
 ----------------------
 

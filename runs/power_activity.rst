@@ -74,6 +74,65 @@ replaced by the workload run (idle share and SRAM enables), both netlists
 with every clock gate bypassed by a buffer (gating), and a missing activity
 file.
 
+Against sign-off's power
+------------------------
+
+Sign-off's power check reads the workload run on the final netlists at the
+typical corner, with the extracted TT parasitics. Both configurations now
+count it over the bench's measured window, 662.2 to 3161.2 ns, and add no
+macro power to Liberty's. The own check reads the slow corner over 1,000
+cycles. For the comparison the own method was run on the same final
+netlists at TT with the TT parasitics, on a dump of 3,000 cycles of the
+workload run from the start of the bench's window (``POWER
+window_start_ns 662.7``, ``POWER window_end_ns 3161.7``). Sign-off's slice
+figure comes from the slice's own run, in which the slice stands as
+``u_slice0``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Standard-cell power at TT (mW)
+     - Sign-off
+     - Own method
+     - Own method, clocks propagated
+   * - ``fd_top``, own cells
+     - 30.34
+     - 28.93
+     - 29.66
+   * - ``fd_slice`` (``u_slice0``)
+     - 10.50
+     - 10.43
+     - 10.37
+
+The SRAMs agree within 1% instance by instance over the same window
+(sign-off reads ``fakeram7_256x32`` at 1.64 to 1.86 mW and
+``fakeregfile_64x64`` at 6.42 to 6.59 mW). At SS the 3,000 cycles read
+60.20 mW of cell power against 59.84 mW for the check's 1,000.
+
+Three causes are left. The own check reads the constraints without
+propagating the clocks, so OpenSTA takes an ideal slew at every pin of the
+clock trees and reads the internal power of the clock buffers low.
+Sign-off's session defines no clock and computes every slew. Propagating
+the clocks adds 0.74 mW at the top. At SS the own method then reads
+5.751, 29.634 and 60.091 mW for the idle, two-port and workload runs, or
+9.57% and 49.32% of full load, against 9.38% and 49.07% with ideal clocks.
+
+The nets between the top and the slices carry no parasitics in the
+check's flat session. The top's SPEF gives ``chunk_valid[0]`` 41.5 fF,
+where the session reports no wire capacitance and only the pin of the
+slice's input buffer. The 905 cells of the top that drive such nets account
+for 0.55 of the 0.68 mW still missing at the top. The remaining 0.13 mW was
+not broken down.
+
+The slice's own sign-off run loads each output with the 10 fF of its port
+constraints, where the flat session sees the top's wiring. Its output
+buffers take 0.11 of the 0.14 mW by which sign-off reads the slice higher.
+
+Before the window was set, sign-off counted the whole run (3,589 ns at the
+top and 3,599 ns in the slice, with bring-up and drain), read 25.09 mW of
+top cells and 8.80 mW of slice cells, and added the specification's macro
+power to Liberty's, which already exceeds it.
+
 Limits
 ------
 

@@ -98,7 +98,9 @@ what = "constant_output"
 names = ["split_data[18]", "split_data[19]", "split_data[20]", "split_data[21]", "split_data[22]", "split_data[23]", "split_data[24]", "split_data[25]", "split_data[26]", "split_data[27]", "split_data[28]", "split_data[29]", "split_data[30]", "split_data[31]"]
 reason = "vertex bits 31:18 of a returned survivor are zero, since ingress drops activations with any of them set"
 
-# the specification's power of an accessed macro, for the drop
+# the workload run's measured window, as the bench's FIGURE window_start_ns
+# and window_end_ns read in the recorded sign-off run (test=workload,seed=1)
 [power]
-macro_mw.fakeram7_256x32 = 1.2
-macro_mw.fakeregfile_64x64 = 1.8
+from_ns = 662.2
+to_ns = 3161.2
+# no macro_mw: sign-off adds it to Liberty's SRAM power, which is above the specification's here

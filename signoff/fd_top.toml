@@ -120,7 +120,9 @@ what = "unread_input"
 names = ["apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
 reason = "no writable register field lies above bit 23, and writes to other bits are ignored"
 
-# the specification's power of an accessed macro, for the drop
+# the workload run's measured window, as the bench's FIGURE window_start_ns
+# and window_end_ns read in the recorded sign-off run (test=workload,seed=1)
 [power]
-macro_mw.fakeregfile_64x64 = 1.8
-macro_mw.fakeregfile_128x64 = 2.2
+from_ns = 662.2
+to_ns = 3161.2
+# no macro_mw: sign-off adds it to Liberty's SRAM power, which is above the specification's here
