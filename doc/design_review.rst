@@ -4,7 +4,8 @@ Saurimo-FD design review
 The plan was reviewed against the requirements before design work. Each fault
 below was shown by a concrete case worked through the plan, and the
 specification has been fixed accordingly. Rows R1 to R11 come from the first
-review, and rows S1 to S4 from a second reading of the plan. A change to the
+review, rows S1 to S4 from a second reading of the plan, and rows F1 to F4 from
+a review of the near-square floorplan. A change to the
 architecture is reviewed in the same way and adds its rows here.
 
 Status says what has been run, at the commit that carries this table, and is "planned" where the test or run that covers a row does not exist yet.
@@ -121,7 +122,9 @@ Run names are those of the testbench, and the two Murphi models run under
        slice, 100 ps at the spine's gate).
      - Placed timing of the enable paths at SS, the project's skew script
        across the hierarchy, the ``clocks`` check at both levels
-     - Placed timing within 5% at both levels; skew script planned
+     - Placed timing within 5% at both levels. The clock tree script runs in
+       ``make signoff`` and failed on the final netlists at ``17b7023``
+       (123.9 ps of skew)
    * - R9
      - The stated macro powers give 1.13 W/mm2 over the die and 2.1 W/mm2
        over the macro rows. Fed at one point per bump, that is about 1.9% on
@@ -201,5 +204,59 @@ Run names are those of the testbench, and the two Murphi models run under
      - A project timing run in capture mode with ``scan_mode`` 1 and
        ``scan_en`` 0 at SS and FF, with hold repaired on those paths.
      - Mode ``capture`` in both sign-off configurations, timed at SS and FF
-     - Timed in the slice's sign-off run; the top's run, which holds the
-       crossing paths, is still to come
+     - Timed in both levels' sign-off runs. The top's run at ``17b7023``
+       reads hold at -52.0 ps at FF in capture and shift on these paths,
+       because only function mode is repaired
+   * - F1
+     - The slice widens from 116 to 130 um, so the east slices move about
+       14 um east and the slice's lane 1 pins (from 22 um east of the middle
+       to the east end) another 21 to 28 um from the west ingress. The worst
+       routed setup endpoint, ``u_xbar.xbar_data[195]_reg`` (slice 1, lane 1,
+       +5.3 ps at SS), would lose 10 to 20 ps, and latency 8 leaves no stage
+       to add.
+     - Serious
+     - Lane 1's pins start beside the clock at the slice's middle, and the
+       slice is 124 um wide at 53% with the second push port gone. Slice 1's
+       lane 1 pins then stand at x = 209.8 to 216.1 um, against 218.3 to
+       230.6 um before.
+     - Setup at SS into the crossbar output registers at the top's
+       placement and global route
+     - At placement of a trial top on the slice's placed views (ideal
+       clocks), the worst grant path into those registers read 105.6 ps
+       against 113.5 ps on the old floorplan's placed top, which read the
+       routed slice's views. Global route of
+       the full flow is still to come
+   * - F2
+     - The grid stage counts bump columns and rows as the integer part of
+       side over pitch. At about 292 by 295 um that gives 5 by 5 bumps
+       (13 VDD, 12 VSS), a 46 um ring without bumps, and none over the engine
+       queues.
+     - Serious
+     - Bumps are counted as floor((side - pad) / pitch) + 1, and the grid
+       stage fails where an edge lies more than half a pitch beyond the outer
+       bumps.
+     - The top's grid stage
+     - 6 by 6 bumps (18 VDD, 18 VSS) on the 279.828 by 294.57 um top; the
+       grid stage on the 264.06 by 318.33 um outline fails (an edge 32.03 um
+       beyond its bumps)
+   * - F3
+     - The clock root moves east with the die, and its unbuffered port wire
+       from the west edge grows from about 123 to 137 um, about 10 ps on
+       every register, on an insertion that already misses.
+     - Moderate
+     - The tree stage drives the root from a buffer beside the clock pin.
+     - The tree stage's clock report at the top
+     - Planned
+   * - F4
+     - Sign-off adds ``power.macro_mw`` to each macro's Liberty power. The
+       ``fakeram7_256x32`` Liberty charges about 3.4 mW whenever its clock
+       runs, against 1.2 mW for an accessed 256x32, so each SRAM is counted
+       twice and above its figure, and the macros alone give the top about
+       2.4% of drop.
+     - Serious
+     - The power window is the workload's measured window. ``macro_mw`` is
+       dropped where Liberty exceeds the specification's figure and holds
+       only the difference where Liberty is lower. The own drop estimate uses
+       the specification's macro powers.
+     - Sign-off's ``power`` and ``ir`` checks, and the own drop estimate
+     - Planned

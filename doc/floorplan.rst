@@ -24,13 +24,14 @@ FIFO.
 
    * - Edge
      - Pins
-   * - south, west part
+   * - south, west half
      - ``chunk_*``, lane 0 of ``xbar_*``
    * - south, middle
-     - ``core_clk`` at the centre, ``cfg_*``, ``stat_*``, ``scan_*``,
-       ``core_rst_n``, ``xbar_wake``
+     - ``core_clk`` at the centre, then ``xbar_wake`` and lane 1 of ``xbar_*``
+       in the 22 um east of it
    * - south, east part
-     - lane 1 of ``xbar_*``, ``split_*``
+     - ``cfg_*``, ``stat_*``, ``scan_*``, ``core_rst_n``, ``split_*``, ending
+       13 um short of the core's east edge
    * - north, column ``q``
      - ``eng_valid[q]``, ``eng_credit[q]``, ``eng_data[64q+63:64q]``
 
@@ -41,11 +42,12 @@ Slice size
 ~~~~~~~~~~
 
 The core is sized so that the standard cells after scan replacement fill 53% of
-the rows that remain outside the macros and their 2 um halos. The figures below
-are from the synthesis of the slice RTL at ``BANK_QUEUE_DEPTH`` 5
-(``make slice-synth``) and the floorplan step that follows it
-(``build/fd_slice/floorplan_report.txt``), at the commit that carries this
-table.
+the rows that remain outside the macros and their 2 um halos, and it is wider
+than high so that the top comes out near square around its 72 um spine. The
+figures below are from the synthesis of the slice RTL at ``BANK_QUEUE_DEPTH`` 5
+with the bank request queue's single push port (``make slice-synth``) and the
+floorplan step that follows it (``build/fd_slice/floorplan_report.txt``), at
+the commit that carries this table.
 
 .. list-table::
    :header-rows: 1
@@ -53,27 +55,24 @@ table.
    * - Quantity
      - Value
    * - cells after synthesis (logic, flops, clock gates, ties)
-     - 24,517 (18,563 logic with clock gates, 5,940 flops, 2 ties, 12 macros)
+     - 20,805 (14,749 logic with clock gates, 6,042 flops, 2 ties, 12 macros)
    * - standard-cell area after scan replacement
-     - 3,941.5 um2
+     - 3,632.1 um2
    * - macro area (8 banks, 4 engine queues)
      - 3,745.3 um2
-   * - row area needed at 53%
-     - 3,941.5 / 0.53 = 7,437 um2
-   * - core area outside the rows (macros, halos, cut rows)
-     - 5,162 um2
-   * - core area needed
-     - 12,599 um2
+   * - row area at 53%
+     - 3,632.1 / 0.53 = 6,853 um2
+   * - core area
+     - 12,038.6 um2
 
-The core keeps the planned width of 113.94 um (four columns of 28.5 um), so its
-height is 12,599 / 113.94 = 110.6 um, rounded up to 410 rows (110.7 um). With a
-1.08 um margin on each side the die is 116.1 by 112.86 um, an aspect ratio of
-1.03. The floorplan step then reports a core of 12,613.2 um2, 7,451.0 um2 of
-rows and a fill of 52.9%. The height is 17 um above the first estimate of 96 um,
-because that estimate counted 800 um2 of halos while the column layout loses
-5,162 um2 of rows to the macros and their halos, and because the bank queue
-depth went from 4 to 5 after the first synthesis (run record First synthesis and
-the bank queue depth).
+The core's height is 366 rows (98.82 um), so that with a 1.08 um margin on each
+side the die is 100.98 um high, and its width is the 2,296 sites (123.984 um
+die) that give 53.0% of the rows at that height. The die is 123.984 by
+100.98 um (12,520 um2), an aspect ratio of 1.23. The floorplan step reports
+6,854.0 um2 of rows and a fill of 53.0%. Each of the four columns is 30.5 um
+wide. Removing the bank request queue's second push port took about 4,100
+cells out of the slice (run record Near-square top), which is why it is now
+smaller than the 24,000 cells planned for it.
 
 Top
 ---
@@ -84,23 +83,23 @@ Top
    * - Item
      - Position
    * - die
-     - 264.06 by 318.33 um
+     - 279.828 by 294.57 um (82,429 um2), 1.05 to 1
    * - slice 0, slice 1 (R0)
-     - lower left at (10.08, 195.21) and (137.952, 195.21)
+     - lower left at (10.08, 183.33) and (145.824, 183.33)
    * - slice 2, slice 3 (MX)
-     - lower left at (10.08, 10.26) and (137.952, 10.26)
+     - lower left at (10.08, 10.26) and (145.824, 10.26)
    * - channel between west and east slices
-     - 11.772 um
+     - 11.76 um
    * - strips to the die edge
      - 10 um on every side
    * - spine
-     - 123.12 to 195.21 um (72.09 um, 267 rows)
+     - 111.24 to 183.33 um (72.09 um, 267 rows)
    * - split queue (R0)
-     - lower left at (127.818, 142.32), centred in the spine
+     - lower left at (135.702, 130.464), centred in the spine
    * - chunk queues 1 and 3 (R0, pins west)
-     - lower left at (232.686, 165.168) and (232.686, 125.136)
+     - lower left at (249.318, 153.312) and (249.318, 113.28)
    * - chunk queues 0 and 2 (MY, pins east)
-     - lower left at (243.054, 165.168) and (243.054, 125.136)
+     - lower left at (259.632, 153.312) and (259.632, 113.28)
 
 Every macro pin is an M4 square centred 12 nm above a multiple of 48 nm, as
 the M4 tracks are, so the macros stand on a 48 nm grid in y, and the slices'
@@ -125,9 +124,11 @@ since the slices obstruct M1 to M6. At 44 um, with the chunk queues beside
 their slices' chunk pins, a trial global route overflowed by 22,980 at
 placement, most of it where a 28 um SRAM closed M2 to M4 over most of the
 spine's height. At 72.09 um with the chunk queues at the east end it overflowed
-by 89 (run record Top spine height). The die is then 1.21 times as high as it
-is wide. The chunk words of slices 0 and 2 cross about 200 um of the spine
-from a register that the placer puts between queue and slice.
+by 89 (run record Top spine height). With slices of 116.1 by 112.86 um the
+die was 1.21 times as high as it was wide. The slices are now wider than high,
+so the die is near square: 1.05 to 1. The chunk words of slices 0 and 2 cross
+about 190 um of the spine from a register that the placer puts between queue
+and slice.
 
 Power grid
 ----------
@@ -150,8 +151,8 @@ M6 pins.
      - 0.12 um at 2.7 um pitch, across the banks onto their M4 supply pins
    * - slice
      - M5
-     - 0.216 um at 2.688 um pitch over each engine queue, onto its M4 supply
-       pins, with one pair over the macro's middle
+     - five 0.12 um pairs at 1.344 um pitch over each engine queue, onto its
+       M4 supply pins, with one pair over the macro's middle
    * - slice
      - M5
      - a 0.12 um pair at each row end beside an engine queue that has no
@@ -176,21 +177,27 @@ M5 runs at half the M6 pitch in both levels. At 5.4 um, the rows in the
 channels beside the banks were fed from a single strap, and the slice's worst
 drop was three times that of the rest of the block.
 
-In sign-off each engine queue draws 7.5 mW, its Liberty power with the
-specification's 1.8 mW added, and the drop analysis feeds each of its M4 pins
-at the pin's middle. Under the core's straps the queues dropped 0.75% on VDD
-and 0.71% on VSS, almost all of it in the 0.096 um pins, the two-cut vias onto
-them and the 0.12 um straps. Their own 0.216 um straps take bar vias of 16
-cuts onto each pin. Rows beside the queues end at the halo, and a clock buffer
-at a row end 2.4 um past the last strap dropped 0.48%. With the queue straps
-and the row-end pairs put on the routed slice in place of the old grid,
-sign-off's worst drop was 0.27% on VDD and 0.29% on VSS. With the queue pairs
-moved 1 um off the middle, the queues read 0.47% and 0.49%. The grid now
-blocks the equivalent of 468 full-height M5 tracks of 2,419, against 408
-before, and M6 is unchanged.
+In sign-off the drop analysis feeds each engine queue's M4 pins at the pin's
+middle. Under the core's straps alone the queues dropped 0.75% on VDD and
+0.71% on VSS, almost all of it in the 0.096 um pins, the two-cut vias onto
+them and the 0.12 um straps, so each queue gets five pairs of its own at half
+the core's pitch, one over its middle, all within the pins' length. Rows
+beside the queues end at the halo, and a clock buffer at a row end 2.4 um past
+the last strap dropped 0.48%, so such a row end gets a pair of its own.
+
+The queue straps were first 0.216 um wide, which took bar vias of 16 cuts
+onto each pin. pdngen draws those vias with 0.216 by 0.096 um M4 pads. In the
+slice's own run the queues' pins are drawn under them, but inside the slice
+at the top the queues are empty cells, and the deck read every such pad as an
+M4.W.3 error (312 in the windows that the top's run drew, 888 in each slice's
+GDS when the rule is run on all of it). At 0.12 um the vias are the core's
+two-cut kind, whose M4 pads meet the rule.
 
 The bumps stand at a 50 um pitch in a checkerboard of VDD and VSS centred on
-the die, five columns by six rows, with 15 of each net. Ten M9 pairs
+the die, six columns by six rows, with 18 of each net. The grid stage fits as
+many as the die holds with the pads inside it, floor((side - 16 um) / 50 um) + 1
+along each side, and fails where an edge lies more than half a pitch beyond
+the outer bumps. Ten M9 pairs
 fit in one bump pitch, and each bump column lies midway between a VDD and a VSS
 strap. Three straps of each net therefore lie under every 16 um pad, 1.25, 3.75
 and 6.25 um from its centre line, and each bump feeds only the straps of its
@@ -213,7 +220,7 @@ Static drop
 
 The limit is 3% of the supply per rail at 1.25 times full-load power, with the
 slice's own drop and the top's drop at the slice's pins added. At full load it
-is shared as 0.5% for the slice and 1.9% for the top. ``make ir-check`` runs
+is shared as 0.4% for the slice and 2.0% for the top. ``make ir-check`` runs
 PDNSim on both levels at the slow corner's supply of 0.63 V and scales the
 drop by 1.25. Every macro draws the specification's power for an accessed
 macro, and the standard cells draw their power from the workload run's

@@ -41,10 +41,12 @@ The design holds 53 macros. The planned size is 24,000 cells for each slice and
 26,000 for the top, about 122,000 in all, counted as the logic cells of the
 synthesized netlist without buffers and ties. The top's figure was first set
 at 16,000. The four-entry ingress buffers that the sustained rate needs add
-about 2,050 flip-flops to it, so it was raised to 26,000 at RTL freeze. The per-bank request queue depth
-``BANK_QUEUE_DEPTH`` in the RTL package sets the slice size. It is 4 and may be
-set from 2 to 6 after the first synthesis to bring the slice nearest its planned
-size.
+about 2,050 flip-flops to it, so it was raised to 26,000 at RTL freeze. The
+per-bank request queue depth ``BANK_QUEUE_DEPTH`` in the RTL package sets the
+slice size. It was set to 5 after the first synthesis to bring the slice
+nearest its planned size. Each bank's request queue takes one push a cycle,
+since the two lanes never request one bank in the same cycle, and the slice
+synthesizes to about 20,800 cells.
 
 Macros, clock gates, clock muxes and synchronizers are instantiated only through
 their wrappers (``fd_ram_256x32``, ``fd_regfile_64x64``, ``fd_regfile_128x64``,
