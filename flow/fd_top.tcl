@@ -76,6 +76,12 @@ set test_clock_step 25
 # end, first pass).
 set clock_gate_push_down 0
 
+# Slew is repaired to 40% under the limit on global-route parasitics. At 25%
+# the routed top's extracted wires left ten pins at 321 to 360 ps against 320
+# ps, nine of them scan enable pins of crossbar send registers on one long
+# net (sign-off run at 17b7023).
+set route_slew_margin 40
+
 # repair after the tree, at SS and FF
 set setup_margin 5
 set hold_margin 5

@@ -4,6 +4,20 @@ load_corners $::env(IN_DB)
 read_constraints_on_tree
 setup_placement
 
+# Setup repair after the hold repair, then legalization inside an incremental
+# global route. It removes no buffer: in the slice's route stage at 5214773
+# the second round removed 21 buffers, hold buffers among them, and hold fell
+# from +34.3 to -12.1 ps at SS and from -3.6 to -14.6 ps at FF.
+proc repair_setup_and_legalize {stage} {
+  global setup_margin out
+  repair_timing -setup -setup_margin $setup_margin -sequence "sizeup,swap,buffer,vt_swap"
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $out/route_congestion_$stage.rpt
+  estimate_parasitics -global_routing
+  report_corners $stage $out/route_${stage}_slack.txt
+}
+
 # global route
 set_global_routing_layer_adjustment $signal_layers $route_adjustment
 pin_access
@@ -15,29 +29,29 @@ report_corners global_route $out/route_global_slack.txt
 # Slew is repaired with a margin: the routed top's extracted wires read 112
 # pins over the 320 ps limit at SS (worst 461 ps, long nets from the chunk
 # queues to the slices' pins), where the global-route estimate had found 6.
-repair_design -slew_margin 25 -cap_margin 10
+# A level may widen the margin (route_slew_margin).
+if {![info exists route_slew_margin]} {
+  set route_slew_margin 25
+}
+repair_design -slew_margin $route_slew_margin -cap_margin 10
 repair_timing -setup -setup_margin $setup_margin -sequence "unbuffer,sizeup,swap,buffer,vt_swap"
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 40
 # Hold buffers lengthen some setup paths again: in a repeat of this stage on
 # the top's tree database the worst slow-corner slack was +5.0 ps after setup
 # repair and -23.1 ps after hold repair, legalization and the incremental
 # route (run record Top routed to GDS). Setup is repaired once more after hold.
-repair_timing -setup -setup_margin $setup_margin -sequence "unbuffer,sizeup,swap,buffer,vt_swap"
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $out/route_congestion_repaired.rpt
-estimate_parasitics -global_routing
-report_corners repaired $out/route_repaired_slack.txt
+repair_setup_and_legalize repaired
 
 # A level may repair setup once more after legalization and the incremental
 # route (route_setup_after_legalize), and legalize again.
 if {[info exists route_setup_after_legalize] && $route_setup_after_legalize} {
-  repair_timing -setup -setup_margin $setup_margin -sequence "unbuffer,sizeup,swap,buffer,vt_swap"
-  global_route -start_incremental
-  detailed_placement
-  global_route -end_incremental -congestion_report_file $out/route_congestion_repaired_again.rpt
-  estimate_parasitics -global_routing
-  report_corners repaired_again $out/route_repaired_again_slack.txt
+  repair_setup_and_legalize repaired_again
+}
+
+# A level may list test modes whose hold is repaired too (hold_modes), each
+# with its own constraints, and setup guarded in function mode after them.
+if {[info exists hold_modes]} {
+  source $::env(FLOW_DIR)/route_modes.tcl
 }
 
 # ASAP7's technology LEF has no antenna rules, so this is expected to find none
