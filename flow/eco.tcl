@@ -70,11 +70,19 @@ proc eco_worst_through {name path_delay} {
   }
   return $worst
 }
-proc eco_hold_through {name} {
-  return [eco_worst_through $name min]
-}
-proc eco_setup_through {name} {
-  return [eco_worst_through $name max]
+# an instance takes master new and keeps it, unless the slack through it on
+# the guarded side (min: hold at FF, max: setup at SS) falls under limit and
+# below what it was; gives whether it was kept and the slacks before and after
+proc eco_guarded_swap {inst_name new guard limit} {
+  set old [get_property [get_cells $inst_name] ref_name]
+  set before [eco_worst_through $inst_name $guard]
+  replace_cell [get_cells $inst_name] [lindex [get_lib_cells */$new] 0]
+  set after [eco_worst_through $inst_name $guard]
+  if {$after < $limit && $after < $before} {
+    replace_cell [get_cells $inst_name] [lindex [get_lib_cells */$old] 0]
+    return [list 0 $before $after]
+  }
+  return [list 1 $before $after]
 }
 # the data path's stages that can take a faster flavour, slowest first
 proc eco_setup_candidates {path_end} {
@@ -130,11 +138,8 @@ while {$setup_swaps < $eco_setup_swaps_max} {
       }
       dict set setup_tried $inst_name,$old 1
       set new [eco_faster_cell $old]
-      set hold_before [eco_hold_through $inst_name]
-      replace_cell [get_cells $inst_name] [lindex [get_lib_cells */$new] 0]
-      set hold_after [eco_hold_through $inst_name]
-      if {$hold_after < max($eco_hold_margin, 0.0) && $hold_after < $hold_before} {
-        replace_cell [get_cells $inst_name] [lindex [get_lib_cells */$old] 0]
+      lassign [eco_guarded_swap $inst_name $new min [expr {max($eco_hold_margin, 0.0)}]] kept hold_before hold_after
+      if {!$kept} {
         incr setup_undone
         puts $swap_log [format "undone %s %s -> %s, hold %.1f -> %.1f ps" $inst_name $old $new $hold_before $hold_after]
         continue
@@ -213,11 +218,8 @@ while {$hold_swaps < $eco_hold_swaps_max} {
       }
       dict set hold_tried $inst_name,$old 1
       set new [eco_slower_cell $old]
-      set setup_before [eco_setup_through $inst_name]
-      replace_cell [get_cells $inst_name] [lindex [get_lib_cells */$new] 0]
-      set setup_after [eco_setup_through $inst_name]
-      if {$setup_after < $eco_setup_margin && $setup_after < $setup_before} {
-        replace_cell [get_cells $inst_name] [lindex [get_lib_cells */$old] 0]
+      lassign [eco_guarded_swap $inst_name $new max $eco_setup_margin] kept setup_before setup_after
+      if {!$kept} {
         incr hold_undone
         puts $swap_log [format "hold undone %s %s -> %s, setup %.1f -> %.1f ps" $inst_name $old $new $setup_before $setup_after]
         continue
@@ -235,6 +237,69 @@ while {$hold_swaps < $eco_hold_swaps_max} {
 }
 close $swap_log
 puts "eco: $hold_swaps cells swapped to a slower flavour for hold, $hold_undone undone for setup; worst hold [format %.1f [scene_slack fast min]] ps at FF"
+
+# Slew round on the extracted layout: the driver of each pin over its slew
+# limit takes the next faster flavour, which drives harder on the same
+# footprint, unless that takes hold through it under the hold margin at FF.
+# The route stage repairs slew on global-route parasitics, and on the routed
+# top's extracted wires ten pins still came out over 320 ps.
+proc eco_slew_violators {file_name} {
+  report_check_types -max_slew -violators > $file_name
+  set handle [open $file_name]
+  set lines [split [read $handle] \n]
+  close $handle
+  set pins {}
+  foreach line $lines {
+    if {![string match *VIOLATED* $line]} {
+      continue
+    }
+    if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)$} $line -> pin]} {
+      fail "unread slew report line: $line"
+    }
+    lappend pins $pin
+  }
+  return $pins
+}
+set slew_swaps 0
+set slew_undone 0
+set slew_tried {}
+set swap_log [open $out/eco_swaps.txt a]
+for {set round 0} {$round < 3} {incr round} {
+  set drivers {}
+  foreach pin_name [eco_slew_violators $out/eco_slew.txt] {
+    set pin [get_pins -quiet $pin_name]
+    if {$pin eq ""} {
+      continue
+    }
+    foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+      dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
+    }
+  }
+  set swapped_round 0
+  foreach inst_name [dict keys $drivers] {
+    set old [get_property [get_cells $inst_name] ref_name]
+    set new [eco_faster_cell $old]
+    if {$new eq "" || [dict exists $slew_tried $inst_name,$old] || [[[block] findInst $inst_name] isDoNotTouch]} {
+      continue
+    }
+    dict set slew_tried $inst_name,$old 1
+    lassign [eco_guarded_swap $inst_name $new min [expr {max($eco_hold_margin, 0.0)}]] kept hold_before hold_after
+    if {!$kept} {
+      incr slew_undone
+      puts $swap_log [format "slew undone %s %s -> %s, hold %.1f -> %.1f ps" $inst_name $old $new $hold_before $hold_after]
+      continue
+    }
+    incr slew_swaps
+    incr swapped_round
+    puts $swap_log [format "slew swap %s %s -> %s, hold %.1f -> %.1f ps" $inst_name $old $new $hold_before $hold_after]
+  }
+  if {!$swapped_round} {
+    break
+  }
+}
+close $swap_log
+puts "eco: $slew_swaps drivers swapped to a faster flavour for slew, $slew_undone undone for hold;\
+  [llength [eco_slew_violators $out/eco_slew.txt]] pins over their slew limit"
 
 # Hold round on the extracted layout, for endpoints under eco_hold_margin ps
 # at FF (0 unless a level sets it). repair_timing does not serve here: on a
