@@ -4,13 +4,10 @@ load_corners $::env(IN_DB)
 read_constraints_on_tree
 setup_placement
 
-# Setup repair after the hold repair, then legalization inside an incremental
-# global route. It removes no buffer: in the slice's route stage at 5214773
-# the second round removed 21 buffers, hold buffers among them, and hold fell
-# from +34.3 to -12.1 ps at SS and from -3.6 to -14.6 ps at FF.
+# setup repair, then legalization inside an incremental global route
 proc repair_setup_and_legalize {stage} {
   global setup_margin out
-  repair_timing -setup -setup_margin $setup_margin -sequence "sizeup,swap,buffer,vt_swap"
+  repair_timing -setup -setup_margin $setup_margin -sequence "unbuffer,sizeup,swap,buffer,vt_swap"
   global_route -start_incremental
   detailed_placement
   global_route -end_incremental -congestion_report_file $out/route_congestion_$stage.rpt
@@ -47,6 +44,7 @@ repair_setup_and_legalize repaired
 if {[info exists route_setup_after_legalize] && $route_setup_after_legalize} {
   repair_setup_and_legalize repaired_again
 }
+
 
 # A level may list test modes whose hold is repaired too (hold_modes), each
 # with its own constraints, and setup guarded in function mode after them.
