@@ -191,6 +191,7 @@ if {$macro_clock_hookup eq "arrival"} {
   # arrivals are read only once timing has been brought up to date
   find_timing_paths -path_delay max -group_path_count 1
   set by_inst {}
+  set hooked {}
   set macro_index 0
   foreach {iterm net} $held {
     dict lappend by_inst [[$iterm getInst] getName] [list $iterm $net]
@@ -229,7 +230,50 @@ if {$macro_clock_hookup eq "arrival"} {
     foreach item $items {
       [lindex $item 0] connect $out_net
     }
+    dict set hooked $name [list [[$out_net getFirstOutput] getInst] $first $target $nets]
     puts [format "cts: %s on %s through %s, branch mean %.1f ps" $name [$best getName] [$out_net getName] $target]
+  }
+
+  # The step is measured once the buffers stand, and a macro more than half a
+  # step off its branch's mean moves to the net that the measured step puts
+  # nearest. The engine queues' two clock pins, fed over the wire from the
+  # branch net's driver, came out about 47 ps behind that driver against the
+  # 25 ps assumed, 436 to 450 ps at SS against registers at 366 to 417 ps.
+  for {set round 0} {$round < 2} {incr round} {
+    estimate_parasitics -placement
+    find_timing_paths -path_delay max -group_path_count 1
+    set moved 0
+    dict for {name hook} $hooked {
+      lassign $hook buffer first target nets
+      set actual [clock_arrival_ps $first]
+      if {abs($actual - $target) <= $macro_clock_step / 2.0} {
+        continue
+      }
+      set feed [[$buffer findITerm A] getNet]
+      set step [expr {$actual - [clock_arrival_ps [$feed getFirstOutput]]}]
+      set best $feed
+      set best_error [expr {abs($actual - $target)}]
+      foreach candidate $nets {
+        set driver [$candidate getFirstOutput]
+        if {$driver eq "NULL"} {
+          continue
+        }
+        set error [expr {abs([clock_arrival_ps $driver] + $step - $target)}]
+        if {$error < $best_error} {
+          set best $candidate
+          set best_error $error
+        }
+      }
+      if {$best ne $feed} {
+        [$buffer findITerm A] disconnect
+        [$buffer findITerm A] connect $best
+        incr moved
+        puts [format "cts: %s at %.1f ps against %.1f ps, moved to %s" $name $actual $target [$best getName]]
+      }
+    }
+    if {!$moved} {
+      break
+    }
   }
 } else {
   foreach {iterm net} $held {
