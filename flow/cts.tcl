@@ -70,29 +70,6 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
   -sink_clustering_max_diameter $clock_cluster_diameter {*}$clock_tree_args -repair_clock_nets
 
-# A buffer beside the clock pin drives the wire to the root. From the port's
-# own weak driver that wire grew with the die, and every register with it.
-if {[info exists clock_port_buffer]} {
-  set pin_box [[lindex [[[block] findBTerm core_clk] getBPins] 0] getBBox]
-  set core [[block] getCoreArea]
-  set x [expr {min(max(([$pin_box xMin] + [$pin_box xMax]) / 2, [$core xMin]), [$core xMax])}]
-  set y [expr {min(max(([$pin_box yMin] + [$pin_box yMax]) / 2, [$core yMin]), [$core yMax])}]
-  set loads {}
-  foreach iterm [$clock_port_net getITerms] {
-    if {[$iterm isInputSignal]} {
-      lappend loads $iterm
-    }
-  }
-  set port_buffer_net [new_clock_buffer $clock_port_buffer clock_port_buffer $x $y $clock_port_net]
-  foreach iterm $loads {
-    $iterm disconnect
-    $iterm connect $port_buffer_net
-  }
-  set dbu [[block] getDbUnitsPerMicron]
-  puts [format "cts: clock port buffer %s at %.2f %.2f um, %d loads moved" $clock_port_buffer \
-    [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] [llength $loads]]
-}
-
 # nets of a branch that drive registers, without crossing a clock gate
 proc register_nets {net} {
   set found {}
@@ -177,6 +154,29 @@ proc new_clock_buffer {master name x y in_net} {
   $out_net setSigType CLOCK
   [$inst findITerm Y] connect $out_net
   return $out_net
+}
+
+# A buffer beside the clock pin drives the wire to the root. From the port's
+# own weak driver that wire grew with the die, and every register with it.
+if {[info exists clock_port_buffer]} {
+  set pin_box [[lindex [[[block] findBTerm core_clk] getBPins] 0] getBBox]
+  set core [[block] getCoreArea]
+  set x [expr {min(max(([$pin_box xMin] + [$pin_box xMax]) / 2, [$core xMin]), [$core xMax])}]
+  set y [expr {min(max(([$pin_box yMin] + [$pin_box yMax]) / 2, [$core yMin]), [$core yMax])}]
+  set loads {}
+  foreach iterm [$clock_port_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  set port_buffer_net [new_clock_buffer $clock_port_buffer clock_port_buffer $x $y $clock_port_net]
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $port_buffer_net
+  }
+  set dbu [[block] getDbUnitsPerMicron]
+  puts [format "cts: clock port buffer %s at %.2f %.2f um, %d loads moved" $clock_port_buffer \
+    [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] [llength $loads]]
 }
 
 # A macro's clock pins go on the register net beside them (nearest), or
