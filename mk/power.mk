@@ -47,6 +47,7 @@ endif
 
 POWER_ENV = FLOW_DIR=$(CURDIR)/flow BUILD_DIR=$(BUILD) THREADS=$(POWER_THREADS)
 POWER_OPENROAD := openroad -no_init -exit -threads $(POWER_THREADS)
+POWER_STA := sta -no_init -no_splash -exit -threads $(POWER_THREADS)
 
 # netlists of the placed databases
 $(POWER_OUT)/netlist/%.v $(POWER_OUT)/netlist/%.spef: $(POWER_BUILD)/%/place.odb tests/power/netlist.tcl $(COMMON)
@@ -100,9 +101,9 @@ POWER_VCDS := $(foreach run,idle two_ports workload,$(POWER_OUT)/activity/$(run)
 POWER_CHECK_ENV = $(POWER_NETLIST_ENV) NETLIST_SOURCE="$(POWER_SOURCE)" SLICE_SPEF=$(SLICE_SPEF) TOP_SPEF=$(TOP_SPEF) \
   SDC_FILE=constraints/fd_top.sdc
 
-power-check: $(POWER_VCDS) tests/power/power.tcl tests/power/netlists.tcl
+power-check: $(POWER_VCDS) tests/power/power.tcl
 	@env $(POWER_CHECK_ENV) VCD_DIR=$(POWER_OUT)/activity REPORT=$(POWER_OUT)/power.txt \
-	  $(POWER_OPENROAD) tests/power/power.tcl > $(POWER_OUT)/power.log 2>&1 \
+	  $(POWER_STA) tests/power/power.tcl > $(POWER_OUT)/power.log 2>&1 \
 	  || { tail -30 $(POWER_OUT)/power.log; echo "power check failed, see $(POWER_OUT)/power.log"; exit 1; }
 	@cat $(POWER_OUT)/power.txt
 
@@ -159,18 +160,27 @@ power-rejects: $(POWER_VCDS) $(SLICE_NETLIST) $(TOP_NETLIST) $(POWER_OUT)/ir/fd_
 	}; \
 	if make_input idle_busy tclsh tests/cases/power_idle_busy.tcl $(POWER_OUT)/activity $(POWER_REJECTS)/idle_busy; then \
 	  reject idle_busy "cell_power_pct_idle .* FAIL" env $(POWER_CHECK_ENV) POWER_CHECKS=ratios VCD_DIR=$(POWER_REJECTS)/idle_busy \
-	    REPORT=$(POWER_REJECTS)/idle_busy.txt $(POWER_OPENROAD) tests/power/power.tcl; \
+	    REPORT=$(POWER_REJECTS)/idle_busy.txt $(POWER_STA) tests/power/power.tcl; \
 	  reject idle_sram "sram_enables_idle .* FAIL" env $(POWER_CHECK_ENV) POWER_CHECKS=enables VCD_DIR=$(POWER_REJECTS)/idle_busy \
-	    REPORT=$(POWER_REJECTS)/idle_sram.txt $(POWER_OPENROAD) tests/power/power.tcl; \
+	    REPORT=$(POWER_REJECTS)/idle_sram.txt $(POWER_STA) tests/power/power.tcl; \
 	fi; \
 	if make_input ungated_slice tclsh tests/cases/power_ungated.tcl $(SLICE_NETLIST) $(POWER_REJECTS)/ungated_fd_slice.v \
 	  && make_input ungated_top tclsh tests/cases/power_ungated.tcl $(TOP_NETLIST) $(POWER_REJECTS)/ungated_fd_top.v; then \
 	  reject ungated "gated_flops_all .* FAIL" env $(POWER_CHECK_ENV) POWER_CHECKS=gating \
 	    SLICE_NETLIST=$(POWER_REJECTS)/ungated_fd_slice.v TOP_NETLIST=$(POWER_REJECTS)/ungated_fd_top.v \
-	    REPORT=$(POWER_REJECTS)/ungated.txt $(POWER_OPENROAD) tests/power/power.tcl; \
+	    REPORT=$(POWER_REJECTS)/ungated.txt $(POWER_STA) tests/power/power.tcl; \
 	fi; \
 	reject missing_activity "no activity for run" env $(POWER_CHECK_ENV) VCD_DIR=$(POWER_REJECTS)/none \
-	  REPORT=$(POWER_REJECTS)/missing.txt $(POWER_OPENROAD) tests/power/power.tcl; \
+	  REPORT=$(POWER_REJECTS)/missing.txt $(POWER_STA) tests/power/power.tcl; \
+	if make_input bare_port_nets awk -v out=$(POWER_REJECTS)/bare_port_nets.spef \
+	  '/^\*D_NET/ { net = $$0; bare = 0; inside = 1; next } \
+	  inside { net = net "\n" $$0; if ($$1 == "*I" && $$NF == "fd_slice") bare = 1; \
+	    if ($$1 == "*END") { inside = 0; if (!bare) print net > out }; next } \
+	  { print > out }' $(TOP_SPEF); then \
+	  reject bare_port_nets "loaded nets lack parasitics" env $(POWER_CHECK_ENV) POWER_CHECKS=ratios \
+	    TOP_SPEF=$(POWER_REJECTS)/bare_port_nets.spef REPORT=$(POWER_REJECTS)/bare_port_nets.txt \
+	    $(POWER_STA) tests/power/power.tcl; \
+	fi; \
 	if make_input grid_thin env $(POWER_ENV) LEVEL=fd_top OUT_DIR=$(POWER_REJECTS) IN_DB=$(TOP_DB) OUT_DB=$(POWER_REJECTS)/thin_top.odb \
 	  $(POWER_OPENROAD) tests/cases/power_grid_thin.tcl; then \
 	  reject grid_thin "drop_pct_at_1.25 .* FAIL" env $(POWER_ENV) LEVEL=fd_top OUT_DIR=$(POWER_REJECTS) \

@@ -124,6 +124,15 @@ slice's input buffer. The 905 cells of the top that drive such nets account
 for 0.55 of the 0.68 mW still missing at the top. The remaining 0.13 mW was
 not broken down.
 
+The check now reads the constraints with the clocks propagated, as the flow
+does once the tree is built, and runs in OpenSTA alone, where each slice's
+SPEF joins the top's on all 2,337 nets through the slice ports (OpenROAD's
+hierarchical network filed them under one net and looked them up under
+another). ``make power-check`` on the same final netlists and activity then
+reads 5.765, 29.879 and 60.625 mW for the idle, two-port and workload runs,
+or 9.51% and 49.29% of full load, so the two-port share still exceeds its
+45% limit.
+
 The slice's own sign-off run loads each output with the 10 fF of its port
 constraints, where the flat session sees the top's wiring. Its output
 buffers take 0.11 of the 0.14 mW by which sign-off reads the slice higher.

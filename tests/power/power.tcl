@@ -1,24 +1,41 @@
-source [file dirname [info script]]/netlists.tcl
+proc fail {message} {
+  puts "FAIL $message"
+  exit 1
+}
 
-# The hierarchy is kept so that each slice's parasitics can be read under its
-# instance.
-link_design -hier fd_top
+# libraries and both levels, the slice netlist bound under each slice instance
+# The session runs in OpenSTA alone. Its network keeps each slice instance, so
+# a slice's SPEF read under the instance joins the top's on every net through
+# a slice port. Under OpenROAD's hierarchical network (link_design -hier) the
+# SPEF reader files those nets under the flat net while delay calculation
+# looks them up under the module net, so they carried no wire capacitance.
+suppress_msg 1212
+source $::env(FLOW_DIR)/platform.tcl
+foreach vt {RVT LVT SLVT} {
+  foreach lib [cell_libs slow $vt] {
+    read_liberty $lib
+  }
+}
+foreach name $project_macros {
+  read_liberty [macro_lib $name]
+}
+foreach file_name [list $::env(SLICE_NETLIST) $::env(TOP_NETLIST)] {
+  if {![file exists $file_name]} {
+    fail "no file $file_name"
+  }
+}
+read_verilog $::env(SLICE_NETLIST)
+read_verilog $::env(TOP_NETLIST)
+if {![link_design fd_top]} {
+  fail "fd_top does not link"
+}
 
 set checks {gating enables ratios}
 if {[info exists ::env(POWER_CHECKS)]} {
   set checks $::env(POWER_CHECKS)
 }
 
-set ::env(SIGNOFF_MODE) func
-read_sdc $::env(SDC_FILE)
-
-set block [ord::get_db_block]
-set slices {}
-foreach inst [$block getInsts] {
-  if {[regexp {^(u_slice\d+)/} [$inst getName] -> slice] && $slice ni $slices} {
-    lappend slices $slice
-  }
-}
+set slices [lsort -dictionary [lmap cell [get_cells -filter "ref_name == fd_slice"] { get_full_name $cell }]]
 if {[llength $slices] != 4} {
   fail "expected 4 slice instances, found [llength $slices]"
 }
@@ -34,42 +51,56 @@ line "top_netlist $::env(TOP_NETLIST)"
 line "slice_netlist $::env(SLICE_NETLIST)"
 set failures {}
 
+# pins on a pin's net, across the slice boundary
+proc net_pins {pin} {
+  if {[$pin is_top_level_port]} {
+    set net [[$pin term] net]
+  } else {
+    set net [get_nets -quiet -of_objects $pin]
+  }
+  if {$net in {"" NULL}} {
+    return {}
+  }
+  set pins {}
+  set iterator [$net connected_pin_iterator]
+  while {[$iterator has_next]} {
+    lappend pins [$iterator next]
+  }
+  $iterator finish
+  return $pins
+}
+
+proc net_driver {pin} {
+  foreach other [net_pins $pin] {
+    if {[$other is_driver]} {
+      return $other
+    }
+  }
+  return ""
+}
+
 # A flop counts as gated when its clock pin is reached from a clock gate's
 # output through buffers alone.
-proc gated {inst} {
-  set clock_pins {}
-  foreach iterm [$inst getITerms] {
-    if {[[$iterm getMTerm] getSigType] eq "CLOCK" || [[$iterm getMTerm] getName] eq "CLK"} {
-      lappend clock_pins $iterm
-    }
-  }
+proc gated {cell} {
+  set clock_pins [get_pins -of_objects $cell -filter "is_clock == 1"]
   if {[llength $clock_pins] != 1} {
-    fail "[$inst getName] has [llength $clock_pins] clock pins"
+    fail "[get_full_name $cell] has [llength $clock_pins] clock pins"
   }
-  set iterm [lindex $clock_pins 0]
+  set pin [lindex $clock_pins 0]
   while {1} {
-    set net [$iterm getNet]
-    if {$net eq "NULL"} {
+    set driver [net_driver $pin]
+    if {$driver eq "" || [$driver is_top_level_port]} {
       return 0
     }
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} {
-      return 0
-    }
-    set cell [$driver getInst]
-    set master [[$cell getMaster] getName]
+    set cell [$driver instance]
+    set master [get_property $cell ref_name]
     if {[string match ICG* $master]} {
       return 1
     }
     if {![regexp {^(BUF|HB)} $master]} {
       return 0
     }
-    set iterm NULL
-    foreach input [$cell getITerms] {
-      if {[$input isInputSignal]} {
-        set iterm $input
-      }
-    }
+    set pin [get_pins -of_objects $cell -filter "direction == input"]
   }
 }
 
@@ -80,14 +111,13 @@ if {"gating" in $checks} {
     set gated_count($level) 0
   }
   foreach flop [all_registers -edge_triggered -cells] {
-    set inst [sta::sta_to_db_inst $flop]
-    if {[[$inst getMaster] isBlock]} {
+    if {[get_property $flop ref_name] in $project_macros} {
       continue
     }
     set level top
-    regexp {^(u_slice\d+)/} [$inst getName] -> level
+    regexp {^(u_slice\d+)/} [get_full_name $flop] -> level
     incr count($level)
-    incr gated_count($level) [gated $inst]
+    incr gated_count($level) [gated $flop]
   }
 
   set count(all) 0
@@ -176,17 +206,82 @@ if {"ratios" in $checks} {
     read_spef -path $slice $::env(SLICE_SPEF)
   }
 
+  # every loaded net annotated, those through the slice ports included
+  sta::redirect_string_begin
+  report_parasitic_annotation -report_unannotated
+  set annotation [sta::redirect_string_end]
+  set section none
+  set bare {}
+  set partial {}
+  foreach text [split $annotation \n] {
+    if {[regexp {^Found \d+ (partially )?unannotated} $text -> part]} {
+      set section [expr {$part eq "" ? "bare" : "partial"}]
+      continue
+    }
+    if {![regexp {^ (\S+)$} $text -> name]} {
+      continue
+    }
+    if {$section eq "partial"} {
+      dict set partial $name 1
+      continue
+    }
+    set pin [sta::find_pin $name]
+    if {$pin eq "NULL"} {
+      fail "unannotated driver $name is no pin of the design"
+    }
+    foreach other [net_pins $pin] {
+      if {[$other is_load]} {
+        dict set bare $name 1
+      }
+    }
+  }
+  set port_nets {}
+  foreach slice $slices {
+    foreach port_pin [get_pins -of_objects [get_cells $slice]] {
+      set driver [net_driver $port_pin]
+      if {$driver ne ""} {
+        dict set port_nets [get_full_name $driver] 1
+      }
+    }
+  }
+  set port_nets_bare 0
+  foreach name [dict keys $port_nets] {
+    if {[dict exists $bare $name] || [dict exists $partial $name]} {
+      incr port_nets_bare
+    }
+  }
+  line [format "parasitics_slice_port_nets %d of %d annotated" \
+    [expr {[dict size $port_nets] - $port_nets_bare}] [dict size $port_nets]]
+  line "parasitics_loaded_drivers [dict size $bare] unannotated, [dict size $partial] partially annotated"
+  foreach name [lrange [concat [dict keys $bare] [dict keys $partial]] 0 9] {
+    line "parasitics_missing $name"
+  }
+  if {[dict size $bare] || [dict size $partial]} {
+    fail "[expr {[dict size $bare] + [dict size $partial]}] loaded nets lack parasitics, $port_nets_bare of them through the slice ports"
+  }
+
+  # constraints as the flow reads them once the clock tree is built
+  # The clocks are propagated, so that the clock buffers are costed at the
+  # slews of the tree and not at an ideal slew.
+  set ::env(SIGNOFF_MODE) func
+  set ::clock_tree_built 1
+  read_sdc $::env(SDC_FILE)
+  set_propagated_clock [all_clocks]
+
   set macros [get_cells -hierarchical -filter "ref_name =~ fake*"]
-  set pins [llength [get_pins -hierarchical *]]
+  # Liberty's internal pins (IQN of the flops, IQ of the clock gates) carry
+  # no activity of their own
+  set pins [llength [get_pins -hierarchical * -filter "direction != internal"]]
   set scene [sta::cmd_scene]
   foreach run {idle two_ports workload} {
     set vcd $::env(VCD_DIR)/$run.vcd
     if {![file exists $vcd]} {
       fail "no activity for run $run at $vcd"
     }
-    utl::teeStringBegin
+    sta::redirect_string_begin
     read_vcd -scope $::env(VCD_SCOPE) $vcd
-    set messages [utl::teeStringEnd]
+    set messages [sta::redirect_string_end]
+    puts -nonewline $messages
     if {![regexp {Annotated (\d+) pin activities} $messages -> annotated]} {
       fail "read_vcd gave no annotation count for $run"
     }
