@@ -4,8 +4,11 @@ Saurimo-FD design review
 The plan was reviewed against the requirements before design work. Each fault
 below was shown by a concrete case worked through the plan, and the
 specification has been fixed accordingly. Rows R1 to R11 come from the first
-review, rows S1 to S4 from a second reading of the plan, and rows F1 to F4 from
-a review of the near-square floorplan. A change to the
+review, rows S1 to S4 from a second reading of the plan, rows F1 to F4 from
+a review of the near-square floorplan, and rows G1 to G3 from a review of the
+leaf gates that the top's crossbar data, ingress control and BIST result
+registers took for the two-of-eight power, which read only the specification
+and the change. A change to the
 architecture is reviewed in the same way and adds its rows here.
 
 Status says what has been run, at the commit that carries this table, and is "planned" where the test or run that covers a row does not exist yet.
@@ -260,3 +263,42 @@ Run names are those of the testbench, and the two Murphi models run under
        the specification's macro powers.
      - Sign-off's ``power`` and ``ir`` checks, and the own drop estimate
      - Planned
+   * - G1
+     - The crossbar's output data registers of each slice and lane now load
+       only with ``stage_valid``, through a leaf gate beside the slice. If the
+       enable misses the gate's setup, ``xbar_valid`` loads 1 while the lane
+       keeps its last word, the slice takes that word again, and the new
+       activation is lost.
+     - Moderate
+     - The enable comes straight from the ``stage_valid`` register with no
+       logic between, and the gate's enable setup is timed like any path.
+     - Setup at SS on the gates' enables in func and capture, in the top's
+       route stage and sign-off run; ``gatesim`` on the final netlist
+     - Every port trace of the twelve bench runs is equal before and after
+       the change; the top is not rebuilt with it yet
+   * - G2
+     - Each ingress port's pointers, count, ``upd_ready`` and targets now load
+       under a leaf gate whose enable includes the port's transfer, which
+       depends on ``upd_valid`` within the update ports' 330 ps input budget.
+       A late enable would write the entry but not advance the pointers, and
+       the activation would be lost.
+     - Moderate
+     - The enable is timed from ``upd_valid`` under the port's input budget.
+     - Setup at SS from ``upd_valid`` to the gates' enables in the top's
+       sign-off run; an equivalence proof of the old and new ingress port from
+       reset (SymbiYosys), which fails on a copy whose enable lacks the
+       ``upd_ready`` term
+     - The proof holds, and all twelve runs pass with equal port traces;
+       timing waits for the top's rebuild
+   * - G3
+     - ``u_control.slice_bist_fail`` now loads only while ``bist_busy`` is high.
+       That equals loading every cycle only if a slice never changes its fail
+       flags outside a BIST command. If one wrote a flag after its done flag,
+       ``BIST_FAIL`` would read pass.
+     - Moderate
+     - An assertion in the top's control unit that the slices' fail flags
+       change only while ``bist_busy`` is high or in reset.
+     - The assertion ``bist_fail_steady`` in every bench run, and a bad
+       input whose slice writes a fail flag 20 cycles after its done flag
+     - All twelve runs pass with the assertion at both levels; the bad input
+       stops the ``bist_fault`` run on it

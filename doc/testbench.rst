@@ -328,15 +328,15 @@ command, at each level with its own configuration::
      - Mutants, all
      - Mutants, control
    * - ``fd_top``
-     - 100 % (1,084 of 1,084)
-     - 99.8 % (518 of 519)
+     - 100 % (1,083 of 1,083)
+     - 99.8 % (494 of 495)
      - 28 of 30 (1 equivalent)
      - 18 of 20
    * - ``fd_slice``
-     - 100 % (400 of 400)
-     - 100 % (230 of 230)
-     - 27 of 30 (1 equivalent)
-     - 15 of 20
+     - 100 % (399 of 399)
+     - 100 % (205 of 205)
+     - 28 of 30
+     - 14 of 20
 
 The twelve runs take 7.6 s together on the RTL of the top level, against the
 sign-off command's limit of 40 s (``signoff run signoff/fd_top.toml --only
@@ -376,9 +376,12 @@ bench allows, and no port shows the effect of the others.
        after a test, while its clock runs. The macro's test port is deselected
        then, and a BIST start restarts the sequence.
    * - ``fd_top``
-     - ``cfg_valid`` dropped from the busy flag of the top control
-     - The spine gate may close a cycle earlier, but no spine register takes
-       ``cfg_valid``.
+     - ``bist_busy`` stuck at 1 as the enable of the slices' BIST fail flags
+       in the top control
+     - Loads the flags in every cycle, as before the leaf gate. The assertion
+       ``bist_fail_steady`` checks in every run that the slices change their
+       flags only while ``bist_busy`` is high, but the mutant runs read the
+       RTL without assertions, and the real slices never break the property.
    * - ``fd_slice``
      - ``ROOT_GATE_EN`` loaded inverted into the slice
      - Holds the root gate open, or lets it close against ``POWER_CTRL``. The
@@ -387,11 +390,8 @@ bench allows, and no port shows the effect of the others.
      - Test enable of a bank unit gate inverted
      - Holds the gate open in mode ``func``.
    * - ``fd_slice``
-     - Wait of the third store slot of lane 1 wraps at 0
-     - The wrap needs the other lane to pass an activation of the slot's bank
-       while the slot waits for none. An occupied slot that waits for none has
-       no older activation of its bank in the other lane, and a younger one
-       waits for it, so no reachable state takes this path.
+     - ``!root_gate_en`` stuck at 1 in the root enable's held terms
+     - Holds the root gate open. The gate changes no result.
    * - ``fd_slice``
      - Chunk FIFO credit left out of reset
      - The credit can differ only in the slice's first reset cycle, and the

@@ -48,6 +48,7 @@ module fd_ingress_port
   logic [1:0]       read_pointer_next;
   logic [3:0]       head_next;
   logic [3:0]       second_next;
+  logic             control_enable;
 
   assign transfer = upd_valid && upd_ready;
   assign not_empty = (count != '0);
@@ -135,6 +136,12 @@ module fd_ingress_port
     end
   end
 
+  // The control registers load only on a transfer, while the buffer holds an
+  // entry, or when upd_ready changes, so they share one leaf gate. An empty
+  // buffer gets no grant. Next values are written out in full, because an inner
+  // condition would give a register an enable of its own and leave it ungated.
+  assign control_enable = transfer || (count != '0) || (open_next != upd_ready);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_pointer <= '0;
@@ -144,17 +151,11 @@ module fd_ingress_port
       upd_ready <= 1'b0;
       head_target <= '0;
       second_target <= '0;
-    end else begin
-      if (transfer) begin
-        write_pointer <= write_pointer + 2'd1;
-      end
+    end else if (control_enable) begin
+      write_pointer <= write_pointer + {1'b0, transfer};
       read_pointer <= read_pointer_next;
       count <= count_next;
-      if (pop_head) begin
-        hole <= 1'b0;
-      end else if (take_second) begin
-        hole <= 1'b1;
-      end
+      hole <= !pop_head && (hole || take_second);
       upd_ready <= ready_next;
       head_target <= head_next;
       second_target <= second_next;

@@ -100,14 +100,30 @@ module fd_top_control
       slice_busy <= '1;
       slice_sweep <= '1;
       slice_bist_done <= '0;
-      slice_bist_fail <= '0;
     end else begin
       slice_busy <= stat_busy;
       slice_sweep <= stat_sweep;
       slice_bist_done <= stat_bist_done;
+    end
+  end
+
+  // A slice changes its fail flags only between cfg_bist and its done flag, all
+  // while bist_busy is high, so they load only then, behind a leaf gate.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      slice_bist_fail <= '0;
+    end else if (bist_busy) begin
       slice_bist_fail <= stat_bist_fail;
     end
   end
+
+  // bist_busy is checked in the sample that first shows a change, because that
+  // edge is the one that would load it. The slices take rst_n two cycles late
+  // (the reset stage in fd_clock_reset and their own boundary register), so a
+  // change up to three samples after rst_n was low is left to reset.
+  bist_fail_steady: assert property (@(posedge clk) disable iff (!rst_n)
+    !bist_busy && $past(rst_n) && $past(rst_n, 2) && $past(rst_n, 3) |-> $stable(stat_bist_fail))
+    else $error("stat_bist_fail changed while bist_busy was low, so slice_bist_fail missed it");
 
   // handshakes from the APB domain
   fd_cdc_sink u_config_sink (

@@ -255,12 +255,15 @@ module fd_xbar
     end
   end
 
-  // The data registers load every cycle: an idle lane word is zero, so they
-  // toggle only when a transfer starts or ends, and need no enable multiplexer.
+  // A lane's data loads only with a valid word, which puts it behind a leaf gate.
+  // An idle lane keeps its last word. The slice never takes it, because its input
+  // register loads only with xbar_valid.
   always_ff @(posedge clk) begin
     for (int s = 0; s < NUM_SLICES; s++) begin
       for (int l = 0; l < 2; l++) begin
-        xbar_data[128*s + 64*l +: 64] <= lane_word[s][l];
+        if (stage_valid[s][l]) begin
+          xbar_data[128*s + 64*l +: 64] <= lane_word[s][l];
+        end
       end
     end
   end
