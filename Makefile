@@ -100,7 +100,7 @@ $(BUILD)/$(1)/cts.odb: $(BUILD)/$(1)/cts.stamp
 	$$(call run_tool,$(1),cts,env $$($(1)_ENV) IN_DB=$(BUILD)/$(1)/stitch.odb $$($(1)_OPENROAD) flow/cts.tcl)
 	@cat $(BUILD)/$(1)/cts_slack.txt $(BUILD)/$(1)/cts_clock.txt | grep -v macro
 
-$(BUILD)/$(1)/route.stamp: $(BUILD)/$(1)/cts.odb flow/route.tcl $(BACKEND) constraints/$(1).sdc $$($(1)_SETTINGS) FORCE
+$(BUILD)/$(1)/route.stamp: $(BUILD)/$(1)/cts.odb flow/route.tcl flow/route_modes.tcl $(BACKEND) constraints/$(1).sdc $$($(1)_SETTINGS) FORCE
 	$$(stamp)
 $(BUILD)/$(1)/route.odb: $(BUILD)/$(1)/route.stamp
 	$$(call run_tool,$(1),route,env $$($(1)_ENV) IN_DB=$(BUILD)/$(1)/cts.odb $$($(1)_OPENROAD) flow/route.tcl)

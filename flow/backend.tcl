@@ -2,22 +2,29 @@ source $::env(FLOW_DIR)/load.tcl
 
 set corners {slow fast}
 
+proc corner_lib_files {corner} {
+  global timing_vts macros blocks
+  set files {}
+  foreach vt $timing_vts {
+    lappend files {*}[cell_libs $corner $vt]
+  }
+  foreach name $macros {
+    lappend files [macro_lib $name]
+  }
+  foreach name $blocks {
+    lappend files $::env(BUILD_DIR)/$name/${name}_$corner.lib
+  }
+  return $files
+}
+
 # Both corners are loaded for repair only. Reports and views are written with
 # one corner a session, as sign-off reads them.
 proc read_corner_libraries {} {
-  global corners timing_vts macros blocks
+  global corners
   define_corners {*}$corners
   foreach corner $corners {
-    foreach vt $timing_vts {
-      foreach lib [cell_libs $corner $vt] {
-        read_liberty -corner $corner $lib
-      }
-    }
-    foreach name $macros {
-      read_liberty -corner $corner [macro_lib $name]
-    }
-    foreach name $blocks {
-      read_liberty -corner $corner $::env(BUILD_DIR)/$name/${name}_$corner.lib
+    foreach lib [corner_lib_files $corner] {
+      read_liberty -corner $corner $lib
     }
   }
 }
@@ -68,6 +75,103 @@ proc read_constraints_on_tree {} {
   set_clock_wires
 }
 
+# A copy of a register library whose clock gate arcs have no when condition,
+# as sign-off reads them. OpenSTA passes no clock edge through the stock arcs
+# of a gate whose SE or ENA is held at 1, and in shift and capture scan_mode
+# holds SE of most of the top's gates: 4,041 of its 6,976 registers were left
+# without a clock there.
+proc clock_gate_view {lib} {
+  global out
+  set copy $out/[file tail $lib]
+  if {[file exists $copy]} {
+    return $copy
+  }
+  set file [open $lib]
+  set text [read $file]
+  close $file
+  set pattern {(timing_type : combinational_(?:rise|fall);\n\s*)when : "\(ENA\) \+ \(!ENA \* SE\)";}
+  if {![regsub -all $pattern $text {\1} text]} {
+    fail "no clock gate arc with a when condition in $lib"
+  }
+  set file [open $copy w]
+  puts -nonewline $file $text
+  close $file
+  return $copy
+}
+
+# Function mode with scenes of the test modes, whose constraints are read
+# after function mode's repairs (read_mode_constraints). Function mode is
+# named before the corners are defined: a second mode replaces an unnamed
+# first one and leaves its scenes without a mode. Every scene exists before
+# the first set_layer_rc, which sizes the estimator's tables for the scenes
+# defined by then. Each scene reads the clock gates as sign-off does.
+proc load_modes {odb modes} {
+  global corners
+  set_mode func
+  define_corners {*}$corners
+  set files {}
+  foreach corner $corners {
+    foreach lib [corner_lib_files $corner] {
+      if {[string match *_SEQ_* $lib]} {
+        set lib [clock_gate_view $lib]
+      }
+      read_liberty -corner $corner $lib
+      dict lappend files $corner $lib
+    }
+  }
+  foreach mode $modes {
+    set_mode $mode
+    foreach corner $corners {
+      define_scene ${mode}_$corner -mode $mode -liberty [dict get $files $corner]
+    }
+  }
+  sta::set_cmd_scene [sta::find_scene [lindex $corners 0]]
+  read_db $odb
+  read_constraints
+  # Once a second mode exists, check_setup counts core_clk at the APB
+  # registers in function mode too (153 pins), so multiple clocks are left to
+  # the tree stage, which loads function mode alone.
+  if {![check_setup -verbose -no_clock -no_input_delay -no_output_delay -loops -generated_clocks]} {
+    fail "check_setup found unclocked registers, missing port delays, loops or bad generated clocks"
+  }
+  free_scan_enable
+  set_clock_wires
+}
+
+# A test mode's constraints, with function mode on the tree. The SDC's
+# at_mean_arrival looks up, in the mode being read, every clock that the
+# arrivals carry, so function mode's clocks stand there as virtual clocks
+# until the SDC has been read. Its guard against replacing an input delay
+# that has a reference pin keeps one record a session, while each mode has
+# delays of its own: function mode's record is set aside meanwhile.
+proc read_mode_constraints {mode} {
+  global corners
+  set func_clocks [lmap clock [all_clocks] {get_name $clock}]
+  sta::set_cmd_scene [sta::find_scene ${mode}_[lindex $corners 0]]
+  foreach name $func_clocks {
+    create_clock -name $name -period 10000
+  }
+  set referenced $::clock_arrival::referenced
+  set ::clock_arrival::referenced {}
+  set ::env(SIGNOFF_MODE) $mode
+  utl::teeStringBegin
+  read_sdc -mode $mode $::env(SDC_FILE)
+  set messages [utl::teeStringEnd]
+  set ::env(SIGNOFF_MODE) func
+  set ::clock_arrival::referenced $referenced
+  foreach line [split $messages \n] {
+    if {[regexp {^\[WARNING STA-\d+\].*not found} $line]} {
+      fail "constraint matches nothing in mode $mode: $line"
+    }
+  }
+  foreach clock [all_clocks] {
+    if {[$clock is_virtual]} {
+      delete_clock $clock
+    }
+  }
+  sta::set_cmd_scene [sta::find_scene [lindex $corners 0]]
+}
+
 # The kit has one set of extraction rules, so one extraction serves every
 # corner. It is read for each corner, or the fast corner keeps the slow
 # corner's annotation.
@@ -115,6 +219,10 @@ proc scene_tns {scene side} {
 proc report_corners {stage file_name} {
   set file [open $file_name w]
   foreach scene [sta::scenes] {
+    # a test mode's scenes have no clocks until its constraints are read
+    if {![llength [sta::get_scene_clocks $scene]]} {
+      continue
+    }
     set name $scene
     set line [format "%s %s setup_wns %.1f setup_tns %.1f hold_wns %.1f hold_tns %.1f" $stage $name \
       [scene_slack $name max] [scene_tns $name max] [scene_slack $name min] [scene_tns $name min]]

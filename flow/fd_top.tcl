@@ -95,6 +95,11 @@ set route_adjustment 0.25
 # ps with a fresh global route) the second repair and legalization reached
 # -3.4 ps at SS.
 set route_setup_after_legalize 1
+# Hold is repaired in shift and capture too. There the APB domain takes
+# core_clk through the test clock mux, and its paths into the core, which
+# function mode leaves to the handshake, are timed: the routed top's sign-off
+# run read hold misses of up to -52 ps at FF.
+set hold_modes {shift capture}
 # Detailed routing stops after pass 4 (passes count from 0). In the first top
 # route the later passes (the router's guide-tile passes) took 57 and 47
 # minutes each, nearly all of it in one worker, for 90 -> 45 -> 33 violations,

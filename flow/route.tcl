@@ -1,6 +1,13 @@
 source $::env(FLOW_DIR)/backend.tcl
 
-load_corners $::env(IN_DB)
+# The test modes' scenes must exist before the first set_layer_rc, so a level
+# with hold_modes loads them here and reads their constraints in
+# route_modes.tcl.
+if {[info exists hold_modes]} {
+  load_modes $::env(IN_DB) $hold_modes
+} else {
+  load_corners $::env(IN_DB)
+}
 read_constraints_on_tree
 setup_placement
 
