@@ -62,11 +62,19 @@ Clock tree stage
 Macro clock pins, the slices' clock pins at the top and the test clock mux's
 ``core_clk`` input are held off the tree builder. After the tree:
 
+- the top's clock pin drives the root through a buffer beside it
+  (``clock_port_buffer``), so that the port's wire across the die is driven
+  hard and insertion does not grow with the die;
 - each SRAM's clock pins get a buffer of their own, fed from the net of their
   branch whose arrival plus one buffer step is nearest the branch's
-  registers (both levels);
-- the slices' clock pins are driven from the root, and registers clocked well
-  ahead of the latest are trimmed one buffer a round (top);
+  registers (both levels). The step is then measured on the placed buffer,
+  and an SRAM more than half a step off the branch's mean moves to the net
+  that the measured step puts nearest. The engine queues' two clock pins had
+  come out about 47 ps behind the feeding net's driver against the 25 ps
+  assumed;
+- the slices' clock pins are driven from a trunk buffer at the centre of the
+  four pins, one buffer beside each pin, and registers clocked well ahead of
+  the latest are trimmed one buffer a round (top);
 - the test clock mux's ``core_clk`` input is fed, through a few buffers, from
   the ungated core tree net whose arrival puts the APB registers at the core
   registers' mean. The offset from the mux input to those registers is
@@ -76,20 +84,37 @@ Macro clock pins, the slices' clock pins at the top and the test clock mux's
   and capture the APB domain then sits with the core's registers instead of a
   whole APB tree behind them.
 
-Repair at both corners follows: design rules, setup, port skew buffers for
-registers that an input port reaches late, hold, and setup again.
+Registers on port paths outside 75% of the port window (5% of the period)
+around the registers' mean are then pulled toward it: an early one gets a
+buffer on its clock pin, a late one moves to the net that feeds its clock
+buffer. A gate's output is never left, so gating stands. Repair at both
+corners follows: design rules, setup, port skew buffers for input registers
+that an input port reaches late and that stay inside the window with one
+more buffer (never on a hardened block's pin), hold, and setup again. A
+hardened block's scan inputs are false paths for setup in function mode,
+since they lead only to its chains' scan inputs.
 
 Route stage
 -----------
 
 Global route, then repair on its parasitics: design rules with a 25% slew
-margin (the extracted wires of the routed top read 112 slew misses at SS
-where global route had found 6), setup, hold, and setup again, since hold
-buffers lengthen some setup paths. Legalization and the incremental route
-follow. A level may repair setup once more after them
+margin (40% at the top, ``route_slew_margin``; the extracted wires of the
+routed top read 112 slew misses at SS where global route had found 6), setup,
+hold, and setup again, since hold buffers lengthen some setup paths.
+Legalization and the incremental route follow. A level may repair setup once
+more after them
 (``route_setup_after_legalize``), since legalization took setup at SS from
 +5.2 to -36.1 ps on the slice and from +5.1 to -42.3 ps on a development
-route of the top. Fill goes in ahead of detailed routing. A level may cap the
+route of the top. A level may list test modes (``hold_modes``; the top
+lists shift and capture) whose hold is then repaired with setup guarded in
+every mode. Their scenes are defined when the database is loaded, since
+OpenROAD cannot clear constraints or add scenes once parasitics are
+estimated, and their constraints are read after function mode's repairs.
+Their register libraries are read without the ``when`` condition on the clock
+gates' arcs, as sign-off reads them: with the stock arcs OpenSTA passes no
+clock through a gate whose test enable is held at 1, and in shift only 2,935
+of the top's 6,976 registers were clocked. Fill goes in ahead of detailed
+routing. A level may cap the
 router's passes (``detail_route_end_iter``; the top stops after pass 4).
 
 ECO stage
@@ -123,6 +148,11 @@ global-route callback), so the round is scripted:
   rebuilt top two swaps held and one was undone; most failing paths there
   run from a flop's output straight to the next flop's scan input, or through
   an input buffer and a hold buffer already at R, and have no stage to slow;
+- slew next: the driver of each pin over its slew limit takes the next
+  faster flavour, under the same hold guard as the setup round. On the old
+  routed top it mended ``_39600_/Y`` (360.3 ps) and left the eight scan
+  enable pins of one long net, whose driver was already SLVT; the route
+  stage's wider slew margin at the top is for that net;
 - the buffer round below runs only where a level sets ``eco_hold_buffers``
   to 1 (neither level does). On the rebuilt top its detailed routing did not
   converge: 1,305 router markers after the first pass and 1,169 after the
