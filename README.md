@@ -13,80 +13,99 @@ spine and four copies of the hardened partition `fd_slice`, 53 SRAMs in all.
 
 The routed top, M3 to M7, with the four slices and the spine between them
 (`make top THREADS=14` at `17b7023`, run record Top rebuilt on the present
-flow). The routed slice alone is
-`doc/images/fd_slice_routed.png`.
+flow), on the floorplan before the near-square outline of this revision. The
+routed slice alone is `doc/images/fd_slice_routed.png`.
 
 ## Targets and results
 
 Figures name their runs. The bench figures are from the RTL of this
-revision (`signoff run --only design,bench`). The slice's layout figures are
-from its rebuild on this RTL and grid, `make slice THREADS=10` at `296e5bb`,
-with the ECO stage's setup round of `e8f10c9`, and from the recorded sign-off
-run on it (run records Slice rebuilt, test clock feed and route repairs, and
-Top rebuilt on the present flow). The top's are from `make top THREADS=14` at
-`17b7023` (the flow of this revision) on those slice views, from the recorded
-`signoff run signoff/fd_top.toml --record` on that top, and from the own
-checks of `make signoff SIGNOFF_RUN=0` on both levels' final netlists (run
-record Top rebuilt on the present flow). Figures that rest on the
+revision (`signoff run --only design,bench`). The routed figures of both
+levels and the sign-off runs are from the last full builds, on the floorplan
+and RTL before this revision: the slice from `make slice THREADS=10` at
+`296e5bb` with the ECO stage's setup round of `e8f10c9` and its recorded
+sign-off run, the top from `make top THREADS=14` at `17b7023` and its
+recorded sign-off run, and the own checks of `make signoff SIGNOFF_RUN=0` on
+both final netlists (run records Slice rebuilt, test clock feed and route
+repairs, and Top rebuilt on the present flow). The floorplan, the slice's
+clock tree and the trial top's placement and global route are from this
+revision's flow (run record Near-square top). Figures that rest on the
 typical-only SRAM views are estimates. Nothing is signed off.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
 | Sustained rate, all 8 ports, chunking active | at least 6.0 at depth 3 to 6 | 6.318 at `BANK_QUEUE_DEPTH` 5 | bench run `workload` |
 | Update port to engine queue, uncontended | at most 8 cycles | 8 | bench run `latency` |
-| Slice size | 24,000 cells | 24,650 cells, buffers and ties aside, at depth 5 | `make slice-synth` |
-| Top size | 26,000 cells (first planned at 16,000; raised for the four-entry ingress buffers, about 2,050 flip-flops) | 25,901 | `make top-synth`; sign-off run at `17b7023` |
+| Slice size | 24,000 cells | 20,805 in all (14,749 logic, 6,042 flops, 12 macros, 2 ties) at depth 5, since the bank request queue's unused second push port went | `make slice-synth` |
+| Top size | 26,000 cells (first planned at 16,000; raised for the four-entry ingress buffers, about 2,050 flip-flops) | 25,879 in all (18,901 logic, 6,967 flops, 9 macros, 2 ties), with the leaf gates of this revision | `make top-synth` |
 | Clock, 833 ps at SS | WNS 0 | slice routed (flow's final report after the ECO stage's setup round): setup +5.4 ps, hold +8.9 ps at FF; top, sign-off run: setup +5.3 ps at SS in every mode, hold -3.6 ps at FF in func (33 ingress entry registers) and -52.0 ps at FF in shift and capture (86 APB-to-core synchronizer and scan paths); flat timing of the whole hierarchy: setup -54.2 ps at SS (slice 2's chunk input registers from the top's chunk words), hold -24.8 ps at FF in func and -52.0 ps in shift and capture | slice: `make slice` at `e8f10c9`; top: `signoff run signoff/fd_top.toml` at `17b7023`; flat: `make signoff` own checks `flat_MODE_CORNER` |
 | Sign-off of the slice | SIGNOFF PASS | OPEN: 26 checks pass (record, drc, lvs, routing, equiv, rtl, gatesim, coverage, mutants, electrical, slack with setup +5.4 ps at SS and hold +8.9 ps at FF, ir at 0.34% and 0.27% against the slice's 0.5%, power 61.51 mW among them); clocks is open: port skew 63.4 ps at SS for one of 551 port registers, the root gate's enable register, behind the one port skew buffer of the tree stage | `signoff run signoff/fd_slice.toml --record` on the slice after the ECO stage's setup round (`e8f10c9`), run record Top rebuilt on the present flow |
 | Sign-off of the top | SIGNOFF PASS | OPEN: 22 checks pass (equiv, rtl, gatesim, bench, coverage, mutants, crossings, clocks with port skew 23.1 ps of 41.65, sdc, power 307.3 mW among them); open, each miss on the pending list: slack (hold, above), routing (91 markers in the western spine), drc (4 M4.AUX.3 there, 312 M4.W.3 inside the south slices' SRAMs), lvs (15 shorts), electrical (10 slew pins at SS, worst 360.3 ps), ir (2.59% and 2.63% against the top's 1.9% share) and levels (the slice is open) | `signoff run signoff/fd_top.toml --record` at `17b7023`, run record Top rebuilt on the present flow |
-| Skew and insertion delay across the hierarchy | 100 ps and 595 ps | own check on the final netlists: registers 455.9 to 579.7 ps at SS, 123.9 ps of skew, insertion 600.5 ps (slice 0's SRAM clock pins); port registers within 41.0 ps of their mean (41.65 allowed); the flow's own report of the top, each slice at its registers' span, reads 481.5 to 603.8 ps and 122.3 ps; slice alone: 91.8 ps and 340.0 to 431.8 ps | `make signoff` own check `clock_tree` at `17b7023`; flow's final report; run record Top rebuilt on the present flow |
+| Skew and insertion delay across the hierarchy | 100 ps and 595 ps | own check on the final netlists of the old builds: registers 455.9 to 579.7 ps at SS, 123.9 ps of skew, insertion 600.5 ps (slice 0's SRAM clock pins); the slice's tree stage of this revision spans 365.6 to 418.3 ps at SS over its registers and SRAM pins (52.7 ps, 91.8 ps before), with no port skew buffer; the trial top's tree stage on the placed slice's views puts its registers' 99th percentile at 577.1 ps (600.3 ps before) | `make signoff` own check `clock_tree` at `17b7023`; `make slice` tree stage; run record Near-square top |
 | Coverage | 90% of lines and branches | top 100% and 99.8%, slice 100% and 100% | `signoff run --only coverage` |
-| Floorplan | slices at most 1.5:1, 53% starting utilization, channels at most 12 um | slice 116.1 x 112.86 um at 52.9%, top 264.06 x 318.33 um (1.21 to 1, above the floorplan check's 1.15 for near square, since the spine needs 72.09 um for its east-west routing), channel 11.772 um | `flow/check_floorplan.tcl` |
+| Floorplan | slices at most 1.5:1, 53% starting utilization, channels at most 12 um; die at most 13,150 um2 (slice) and 86,500 um2 (top), top at most 1.1:1 | slice 123.984 x 100.98 um (12,520 um2, 1.23 to 1) at 53.0%; top 279.828 x 294.57 um (82,429 um2, 1.05 to 1), channel 11.76 um; the routed top and its sign-off run are still on the old 264.06 x 318.33 um outline (1.21 to 1) | floorplan stage of `make slice` and of the trial top, run record Near-square top |
 | SLVT share | at most 32% of instances | slice 0%, top 14.00%, chip 3.35% (final netlists) | `make signoff` own check `slvt_share` |
-| Clock gating | at least 95% of flops behind a gate | 99.07% (top 96.01%, slice 99.95%), final netlists | `make power-check` in `make signoff` |
+| Clock gating | at least 95% of flops behind a gate | 99.07% (top 96.01%, slice 99.95%) on the final netlists; the top's synthesis of this revision puts 98.65% of its flops behind a gate | `make power-check` in `make signoff`; `make top-synth` |
 | Every SRAM disabled through idle | all | 106 enables of 53 SRAMs low through the idle window, final netlists | `make power-check` in `make signoff` |
-| Idle and two-port power | at most 15% and 45% of full load | 9.38% and 49.06% (two-port over its limit: 29.35 of 59.82 mW) on the final netlists | `make power-check` in `make signoff` |
-| Static IR drop at 1.25 times full load | at most 3% per rail, both levels added | own estimate on the final databases: 1.37% on VDD (slice 1 with the top's grid), 1.46% on VSS (the top); sign-off's drop check, on its own terms, reads the top alone at 2.59% and 2.63% against its 1.9% share and the slice at 0.34% and 0.27% against its 0.5% | `make ir-check` in `make signoff`, sign-off runs |
+| Idle and two-port power | at most 15% and 45% of full load | 9.51% and 49.29% (two-port over its limit: 29.88 of 60.63 mW) on the final netlists, before the top's new leaf gates, with clocks propagated and the top-to-slice nets annotated | `make power-check` in `make signoff` |
+| Static IR drop at 1.25 times full load | at most 3% per rail, both levels added (shares 0.4% slice, 2.0% top) | own estimate on the final databases of the old builds, with the specification's SRAM powers: 1.37% on VDD, 1.46% on VSS; sign-off's drop check reads the old top alone at 2.60% and 2.64%, about 2.4% of it from the SRAMs' Liberty power (6.4 to 6.6 mW for each register file against 1.8 to 2.2 mW specified), and the old slice at 0.405% and 0.26% over the workload's window | `make ir-check` in `make signoff`; `signoff run --only power,ir` on the recorded databases, run record Static IR drop on the placed grids |
 | Port budgets | 330 ps update, 420 ps engine, 5 ns APB | in the SDC, checked by `signoff --early` on both levels | `make check` |
 | Scan | 8 balanced chains a level, top chains through all slices | slice 755 to 756 flops a chain, top 3,887 to 3,891 with the slices (slices 0 to 3, then the top's segment); every chain shifts on the final netlists of both levels (`make signoff` at `17b7023`) | shift test `tests/scan/scan_shift.py` as `make scan-check` runs it in `make signoff` |
 
 ## Status
 
-RTL freeze was declared at commit `60e8a24`. Since then the slice has taken
-one RTL change, with the slice's sign-off run as its reason: `xbar_valid` and
-`xbar_data` are registered at the slice boundary, so that the lanes' ordering
-logic no longer starts from a port with half the period (setup -20.8 ps at
-SS, run record First back-end pass). The update-to-queue latency is now 8
-cycles, the specification's bound, and the bench passes at both levels.
+RTL freeze was declared at commit `60e8a24`. Since then the RTL has taken
+these changes, each with its reason in a run record or the design review:
+`xbar_valid` and `xbar_data` are registered at the slice boundary (the
+slice's sign-off run read setup -20.8 ps at SS; latency is now 8 cycles, the
+specification's bound); the bank request queue has one push port, since both
+lanes never request one bank in one cycle (assertion `lanes_apart`); the
+slice's root enable takes `xbar_wake` through one gate; and the top's
+crossbar data, ingress control and BIST result registers sit behind leaf
+gates for the two-of-eight power (design review rows G1 to G3, assertion
+`bist_fail_steady`). The bench, coverage and mutants pass at both levels.
 
-Both levels are routed to GDS by `make` on this RTL and flow, and each has a
-recorded sign-off run with its pending list. The slice reads SIGNOFF OPEN
-with 26 checks passing; only port skew is open
-(`u_clocks.root_enable_reg`, 63.4 ps from the port registers' mean at SS,
-behind the tree stage's one port skew buffer). The top reads SIGNOFF OPEN
-with 22 checks passing: setup passes (+5.3 ps at SS), and hold misses by
-3.6 ps at FF on 33 ingress entry registers in func and by up to 52.0 ps in
-shift and capture, where the APB domain takes `core_clk` through the test
-clock mux and only function mode is repaired. The ECO stage mends timing by
-threshold-voltage swaps on the routed database without new wires; its
-routed buffer round did not converge on the top (1,305 router markers after
-the first pass, then DRT-1231) and is off (`doc/flow.rst`, ECO stage).
+This revision lays the design out near square: the slice is 123.984 by
+100.98 um and the top 279.828 by 294.57 um, 1.05 to 1 (run record Near-square
+top). The slice's rebuild on it is under way in the flow of this revision;
+its tree stage spans 52.7 ps over registers and SRAM pins with no port skew
+buffer, and its route stage's repairs left setup at +4.8 ps at SS and hold
+at +3.0 ps at FF before detailed routing. The top has been judged on the new
+outline only at a trial placement and global route (overflow 0, nets across
+the western spine's cut at 45 um down from 1,666 to 1,452), and is not
+rebuilt. The flow now repairs hold in shift and capture at the top's route
+stage, repairs slew with a wider margin there, swaps slow drivers in the
+ECO stage, and feeds the top's root from a buffer beside the clock pin.
+None of these has reached a routed top yet.
+
+The last full builds, on the old floorplan, stand as recorded. The slice
+reads SIGNOFF OPEN with 26 checks passing; only port skew is open
+(`u_clocks.root_enable_reg`, 63.4 ps from the port registers' mean at SS).
+The top reads SIGNOFF OPEN with 22 checks passing: setup passes (+5.3 ps at
+SS), and hold misses by 3.6 ps at FF on 33 ingress entry registers in func
+and by up to 52.0 ps in shift and capture. Sign-off's power is now counted
+over the workload's measured window, without the specification's SRAM power
+added to Liberty's, which already exceeds it.
 
 `make signoff` runs the project's own checks after the sign-off runs (doc/signoff.rst).
-On the final netlists the X check, scan shift through every chain of both
-levels, SLVT share, clock gating, idle SRAM enables, idle power (9.38%),
-utilization and the drop estimate pass; flat timing fails in every mode
-(setup -54.2 ps at SS into slice 2's chunk input registers, hold -24.8 ps
-at FF in func and -52.0 ps in shift and capture), the clock tree across the
-hierarchy fails (insertion 600.5 ps against 595, skew 123.9 ps against 100) and the
-two-of-eight power is 49.06% against 45%.
+On the old final netlists the X check, scan shift through every chain of
+both levels, SLVT share, clock gating, idle SRAM enables, idle power,
+utilization and the drop estimate pass. Flat timing fails in every mode:
+setup -54.2 ps at SS into slice 2's chunk input registers, hold -7.9 ps at
+FF in func now that its port budgets count from the top's own registers, the
+rest from the slice model's single late output arc, and -52.0 ps in shift
+and capture. The clock tree across the hierarchy fails (insertion 600.5 ps
+against 595, skew 123.9 ps against 100), and the two-of-eight power reads
+49.29% against 45%.
 
-Open, in `signoff/pending`: the top's hold misses and flat timing; its
-routing markers and shorts in the western spine; the M4.W.3 markers that the
-top's deck run reads inside the south slices' SRAMs; 10 slew pins; the
-top's drop against its 1.9% share; the clock tree across the hierarchy; the
-slice's port skew; the two-of-eight power; the ECO round's routing; the
-top's aspect ratio of 1.21.
+Open, in `signoff/pending`: the top's hold and flat timing; its routing
+markers and shorts in the western spine; the M4.W.3 markers inside the
+slices' engine queues at the top (their cause is found and the grid changed,
+not yet rebuilt); slew pins; the top's drop against its share, a `tool:` row,
+since sign-off's drop check draws each SRAM at its Liberty power, three to
+four times the specification's, and the own drop estimate with the
+specification's powers stands in for it; the clock tree across the hierarchy; the slice's
+port skew; the two-of-eight power; the ECO round's routing; the top's aspect
+ratio until the top is rebuilt.
 
 ## Layout of the repository
 
