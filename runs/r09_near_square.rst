@@ -156,7 +156,15 @@ registers at 366 to 417 ps::
 At the top, the trial's tree stage on the placed slice's views placed the
 port buffer beside the clock pin (``BUFx16f_ASAP7_75t_SL at 1.08 147.28 um``)
 and trimmed the registers to a 99th percentile of 577.1 ps at SS, against
-600.3 ps in the tree stage of ``17b7023``.
+600.3 ps in the tree stage of ``17b7023``. Its hold repair then stopped::
+
+    [ERROR RSZ-0060] Max buffer count reached.
+
+The placed slice's views have ideal clocks, so every slice pin's hold
+requirement stands about 390 ps (the slice's insertion at SS) away from the
+routed slice's, and the repair ran past its 40% buffer limit. The top's tree
+stage and route stage are therefore judged only on the routed slice's
+views, in the top's rebuild.
 
 Route stage repairs
 -------------------
