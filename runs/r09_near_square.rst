@@ -291,7 +291,11 @@ open, which the gating cannot reach. Not built yet.
 Not yet run
 -----------
 
-The slice's full rebuild on this floorplan is in its route stage, and the top
-has not been rebuilt. Setup at SS at the top's global route with the routed
-slice's views, the clock tree across the hierarchy and sign-off at both
-levels are still to be read.
+The slice's rebuild on this floorplan reached detailed routing, whose
+markers went 11,830, 2,031, 1,681, 122 and then down to 3, where the run was
+stopped before the ECO and final stages. A second run of the slice's tree
+stage at the same thread count gave a database in which two cells stand in
+another orientation (``optimize_mirroring``), so make redoes the slice from
+its tree stage. The top has not been rebuilt. Setup at SS at the top's global
+route with the routed slice's views, the clock tree across the hierarchy and
+sign-off at both levels are still to be read.

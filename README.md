@@ -66,10 +66,12 @@ gates for the two-of-eight power (design review rows G1 to G3, assertion
 
 This revision lays the design out near square: the slice is 123.984 by
 100.98 um and the top 279.828 by 294.57 um, 1.05 to 1 (run record Near-square
-top). The slice's rebuild on it is under way in the flow of this revision;
-its tree stage spans 52.7 ps over registers and SRAM pins with no port skew
-buffer, and its route stage's repairs left setup at +4.8 ps at SS and hold
-at +3.0 ps at FF before detailed routing. The top has been judged on the new
+top). The slice was rebuilt on it in this revision's flow up to detailed
+routing: its tree stage spans 52.7 ps over registers and SRAM pins with no
+port skew buffer, its route stage's repairs left setup at +4.8 ps at SS and
+hold at +3.0 ps at FF on global-route parasitics, and detailed routing had
+come down to 3 markers when the run was stopped; its ECO, final stage and
+sign-off run are still to come. The top has been judged on the new
 outline only at a trial placement and global route (overflow 0, nets across
 the western spine's cut at 45 um down from 1,666 to 1,452), and is not
 rebuilt. The flow now repairs hold in shift and capture at the top's route
