@@ -100,11 +100,17 @@ $(BUILD)/$(1)/cts.odb: $(BUILD)/$(1)/cts.stamp
 	$$(call run_tool,$(1),cts,env $$($(1)_ENV) IN_DB=$(BUILD)/$(1)/stitch.odb $$($(1)_OPENROAD) flow/cts.tcl)
 	@cat $(BUILD)/$(1)/cts_slack.txt $(BUILD)/$(1)/cts_clock.txt | grep -v macro
 
-$(BUILD)/$(1)/route.stamp: $(BUILD)/$(1)/cts.odb flow/route.tcl flow/route_modes.tcl $(BACKEND) constraints/$(1).sdc $$($(1)_SETTINGS) FORCE
+$(BUILD)/$(1)/global_route.stamp: $(BUILD)/$(1)/cts.odb flow/global_route.tcl flow/route_modes.tcl $(BACKEND) \
+  constraints/$(1).sdc $$($(1)_SETTINGS) FORCE
+	$$(stamp)
+$(BUILD)/$(1)/global_route.odb: $(BUILD)/$(1)/global_route.stamp
+	$$(call run_tool,$(1),global_route,env $$($(1)_ENV) IN_DB=$(BUILD)/$(1)/cts.odb $$($(1)_OPENROAD) flow/global_route.tcl)
+	@cat $(BUILD)/$(1)/route_global_slack.txt $(BUILD)/$(1)/route_repaired_slack.txt
+
+$(BUILD)/$(1)/route.stamp: $(BUILD)/$(1)/global_route.odb flow/route.tcl $(BACKEND) $$($(1)_SETTINGS) FORCE
 	$$(stamp)
 $(BUILD)/$(1)/route.odb: $(BUILD)/$(1)/route.stamp
-	$$(call run_tool,$(1),route,env $$($(1)_ENV) IN_DB=$(BUILD)/$(1)/cts.odb $$($(1)_OPENROAD) flow/route.tcl)
-	@cat $(BUILD)/$(1)/route_global_slack.txt $(BUILD)/$(1)/route_repaired_slack.txt
+	$$(call run_tool,$(1),route,env $$($(1)_ENV) IN_DB=$(BUILD)/$(1)/global_route.odb $$($(1)_OPENROAD) flow/route.tcl)
 	@grep "Number of violations" $(BUILD)/$(1)/route.log | tail -1
 
 $(BUILD)/$(1)/eco.stamp: $(BUILD)/$(1)/route.odb flow/eco.tcl flow/extract.tcl $(BACKEND) constraints/$(1).sdc $$($(1)_SETTINGS) FORCE
@@ -146,7 +152,7 @@ $(SLICE_VIEWS) &: $(BUILD)/fd_slice/abstract.stamp
 	  $(fd_slice_OPENROAD) flow/abstract.tcl)
 
 # targets by level and stage
-STAGES := synth scan floorplan pdn global place stitch cts route eco final
+STAGES := synth scan floorplan pdn global place stitch cts global_route route eco final
 slice-synth: $(BUILD)/fd_slice/synth.v
 slice-scan: $(BUILD)/fd_slice/scan.odb
 slice-floorplan: $(BUILD)/fd_slice/floorplan.odb
@@ -155,6 +161,7 @@ slice-global: $(BUILD)/fd_slice/global.odb
 slice-place: $(BUILD)/fd_slice/place.odb $(BUILD)/fd_slice/place.png
 slice-stitch: $(BUILD)/fd_slice/stitch.odb
 slice-cts: $(BUILD)/fd_slice/cts.odb
+slice-global_route: $(BUILD)/fd_slice/global_route.odb
 slice-route: $(BUILD)/fd_slice/route.odb
 slice-eco: $(BUILD)/fd_slice/eco.odb
 slice-final: $(BUILD)/fd_slice/final.odb $(BUILD)/fd_slice/final.gds
@@ -167,6 +174,7 @@ top-global: $(BUILD)/fd_top/global.odb
 top-place: $(BUILD)/fd_top/place.odb $(BUILD)/fd_top/place.png
 top-stitch: $(BUILD)/fd_top/stitch.odb
 top-cts: $(BUILD)/fd_top/cts.odb
+top-global_route: $(BUILD)/fd_top/global_route.odb
 top-route: $(BUILD)/fd_top/route.odb
 top-eco: $(BUILD)/fd_top/eco.odb
 top-final: $(BUILD)/fd_top/final.odb $(BUILD)/fd_top/final.gds

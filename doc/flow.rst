@@ -45,9 +45,12 @@ file renamed over the old one leaves a running stage reading the old.
    * - cts
      - ``cts.tcl``
      - see below
+   * - global_route
+     - ``global_route.tcl``
+     - see below; saves the repaired, filled database before detailed routing
    * - route
      - ``route.tcl``
-     - see below
+     - detailed routing of that database
    * - eco
      - ``eco.tcl``
      - see below
@@ -94,8 +97,8 @@ more buffer (never on a hardened block's pin), hold, and setup again. A
 hardened block's scan inputs are false paths for setup in function mode,
 since they lead only to its chains' scan inputs.
 
-Route stage
------------
+Global route and route stages
+-----------------------------
 
 Global route, then repair on its parasitics: design rules with a 25% slew
 margin (40% at the top, ``route_slew_margin``; the extracted wires of the
@@ -114,8 +117,10 @@ Their register libraries are read without the ``when`` condition on the clock
 gates' arcs, as sign-off reads them: with the stock arcs OpenSTA passes no
 clock through a gate whose test enable is held at 1, and in shift only 2,935
 of the top's 6,976 registers were clocked. Fill goes in ahead of detailed
-routing. A level may cap the
-router's passes (``detail_route_end_iter``; the top stops after pass 4).
+routing. The global route stage ends there and saves its database, so that
+detailed routing (the route stage) can be run again without the repairs. A
+level may cap the router's passes (``detail_route_end_iter``; the top stops
+after pass 4).
 
 ECO stage
 ---------
