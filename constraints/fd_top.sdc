@@ -64,6 +64,12 @@ if {![info exists ::env(SDC_TIMING_MODEL)]} {
 }
 set_load 10 [all_outputs]
 
+# The slices' timing models carry no slew limit at their pins and take every
+# setup and hold value at zero input slew, so the cells' 320 ps limit is set
+# on every pin. The chunk words of slices 0 and 2 reached their pins at 800 ps,
+# which cost 123 ps inside the slice that the top's timing did not see.
+set_max_transition 320 [current_design]
+
 source /opt/signoff/sdc.tcl
 set core_outside [at_mean_arrival core_clk]
 

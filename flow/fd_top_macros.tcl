@@ -1,7 +1,7 @@
 # Slices 0 and 1 stand north of the spine, 2 and 3 south of it mirrored about
 # the x axis, so every slice has its spine edge on the spine. The split queue
-# stands in the middle of the spine, and each chunk queue on its slice's side
-# of the spine, beside the slice's chunk pins.
+# stands in the middle of the spine, and the four chunk queues at its east
+# end.
 
 proc um {value} {
   return [expr {round($value * [[block] getDbUnitsPerMicron])}]
@@ -85,6 +85,9 @@ proc place_level_macros {} {
   # The chunk queues stand east of the slices' spine pins, where few nets
   # cross the spine, back to back in two columns: queues 1 and 3 face west
   # into the spine, 0 and 2 face east into the register block's corner.
+  # Queues beside each slice's chunk pins, tried at the near-square outline,
+  # walled the ingress in and took unrepaired setup at global route from
+  # -32.8 to -51.2 ps, so the long chunk words are buffered instead.
   set chunks [instances_of fakeregfile_64x64]
   if {[lsort -integer [dict keys $chunks]] ne {0 1 2 3}} {
     fail "expected chunk queues 0 to 3, found [dict keys $chunks]"
