@@ -319,6 +319,12 @@ if {[get_lib_cells -quiet */$eco_hold_buffer] eq ""} {
 }
 set hold_step 9.0
 set setup_cost 18.0
+# Each chain aims at the route stage's hold margin, since the delay counted
+# per buffer is an estimate.
+set hold_target $eco_hold_margin
+if {[info exists hold_margin]} {
+  set hold_target [expr {max($eco_hold_margin, $hold_margin)}]
+}
 
 # Endpoints and slacks are read out first: a path object does not outlive the
 # next search.
@@ -335,7 +341,7 @@ foreach miss $misses {
     incr skipped
     continue
   }
-  set count [expr {int(ceil(($eco_hold_margin - $slack) / $hold_step))}]
+  set count [expr {int(ceil(($hold_target - $slack) / $hold_step))}]
   set setup_slack 1e6
   foreach setup_path [find_timing_paths -path_delay max -scenes slow -to [get_pins $name] -group_path_count 1] {
     set setup_slack [get_property $setup_path slack]
@@ -351,13 +357,11 @@ foreach miss $misses {
 }
 puts "eco: [llength $plans] hold endpoints to mend, $skipped left (ports or no setup slack)"
 
-# The buffer round routes the layout again. On the routed top it did not
-# converge (1,305 router markers after the first pass, 1,169 after the
-# second, then DRT-1231 on a pin that no buffer touched, at about 20 minutes a
-# pass), so it runs only where a level sets eco_hold_buffers to 1. Hold
-# endpoints left are reported below and stay open.
+# The buffer round routes the layout again, about as long as the route stage's
+# detailed routing. A level can turn it off (eco_hold_buffers 0), and hold
+# endpoints left are then reported below and stay open.
 if {![info exists eco_hold_buffers]} {
-  set eco_hold_buffers 0
+  set eco_hold_buffers 1
 }
 if {[llength $plans] && !$eco_hold_buffers} {
   puts "eco: buffer round off (eco_hold_buffers 0), [llength $plans] hold endpoints left open"
