@@ -158,17 +158,20 @@ global-route callback), so the round is scripted:
   routed top it mended ``_39600_/Y`` (360.3 ps) and left the eight scan
   enable pins of one long net, whose driver was already SLVT; the route
   stage's wider slew margin at the top is for that net;
-- the buffer round below runs only where a level sets ``eco_hold_buffers``
-  to 1 (neither level does). On the rebuilt top its detailed routing did not
-  converge: 1,305 router markers after the first pass and 1,169 after the
+- the buffer round below runs unless a level sets ``eco_hold_buffers`` to
+  0, as the top does: on the rebuilt top its detailed routing did not
+  converge (1,305 router markers after the first pass and 1,169 after the
   second, mostly M1 and M2 spacing, about 20 minutes a pass at 14 threads,
-  and then DRT-1231 (a scan input pin without an access point, on a net that
+  and then DRT-1231, a scan input pin without an access point, on a net that
   no buffer touched). Hold endpoints left without it stay open and are
-  counted in ``eco_slack.txt``;
+  counted in ``eco_slack.txt``. The slice needs it for its input ports,
+  where the registers' late clock leaves nothing for a flavour swap to slow
+  (run record Chunk words and the slice rebuild);
 - in the buffer round, each endpoint whose hold slack at FF is under
   ``eco_hold_margin`` gets a chain of buffers in front of its pin, as
-  many as its slack needs at an estimated 9 ps each, and fewer where its
-  setup slack at SS would not bear 18 ps each; ports are left out;
+  many as its slack needs at an estimated 9 ps each to reach the route
+  stage's hold margin (``hold_margin``), and fewer where its setup slack at
+  SS would not bear 18 ps each; ports are left out;
 - only the new cells move: every other instance is locked while the rows are
   legalized;
 - the fill goes back where it was, and a fill cell that a new cell overlaps

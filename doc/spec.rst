@@ -677,8 +677,9 @@ of the core outside the macros and their halos.
 
 This is the planned estimate. The first synthesis corrects it, and the column
 layout loses more of the core to the macros than the halo estimate allows, so
-the slice as built is 116.1 by 112.86 um. The top is 264.06 by 318.33 um,
-because its spine must be 72 um high for the crossbar's east-west wires. The
+the slice as built is 123.984 by 100.98 um, wider than high so that the top
+comes out near square. The top is 279.828 by 294.57 um, because its spine
+must be 72 um high for the crossbar's east-west wires. The
 derivation from the synthesized netlist is in the floorplan manual (Saurimo-FD
 floorplan, sections Slice size and Top).
 
