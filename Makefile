@@ -138,18 +138,25 @@ $(eval $(call backend,fd_slice,$(ASAP7)/lef/fakeram7_256x32.lef $(ASAP7)/lef/fak
 $(eval $(call backend,fd_top,$(ASAP7)/lef/fakeregfile_64x64.lef $(ASAP7)/lef/fakeregfile_128x64.lef \
   $(BUILD)/fd_slice/fd_slice.lef,$(BUILD)/fd_slice/final.gds))
 
-# slice views for the top, from the routed slice, one corner a session
+# Slice views for the top, from the routed slice: the abstract, then a timing
+# view a corner, each in a session of its own. The timing views are those of
+# the hand-off (flow/views.tcl), which correct write_timing_model's checks
+# without derates and its stale clock-to-output; the abstract script's own
+# view of the slow corner is replaced.
 $(BUILD)/fd_slice/abstract.stamp: $(BUILD)/fd_slice/final.odb $(BUILD)/fd_slice/final.spef flow/abstract.tcl \
-  $(BACKEND) constraints/fd_slice.sdc $(fd_slice_SETTINGS) FORCE
+  flow/views.tcl $(BACKEND) constraints/fd_slice.sdc $(fd_slice_SETTINGS) FORCE
 	$(stamp)
 SLICE_VIEWS := $(BUILD)/fd_slice/fd_slice.lef $(foreach corner,slow typical fast,$(BUILD)/fd_slice/fd_slice_$(corner).lib)
+SLICE_VIEWS_ENV := IN_DB=$(BUILD)/fd_slice/final.odb SPEF_FILE=$(BUILD)/fd_slice/final.spef
 $(SLICE_VIEWS) &: $(BUILD)/fd_slice/abstract.stamp
-	$(call run_tool,fd_slice,abstract_slow,env $(fd_slice_ENV) IN_DB=$(BUILD)/fd_slice/final.odb CORNER=slow \
+	$(call run_tool,fd_slice,abstract,env $(fd_slice_ENV) IN_DB=$(BUILD)/fd_slice/final.odb CORNER=slow \
 	  $(fd_slice_OPENROAD) flow/abstract.tcl)
-	$(call run_tool,fd_slice,abstract_typical,env $(fd_slice_ENV) IN_DB=$(BUILD)/fd_slice/final.odb CORNER=typical \
-	  $(fd_slice_OPENROAD) flow/abstract.tcl)
-	$(call run_tool,fd_slice,abstract_fast,env $(fd_slice_ENV) IN_DB=$(BUILD)/fd_slice/final.odb CORNER=fast \
-	  $(fd_slice_OPENROAD) flow/abstract.tcl)
+	$(call run_tool,fd_slice,views_slow,env $(fd_slice_ENV) $(SLICE_VIEWS_ENV) CORNER=slow \
+	  $(fd_slice_OPENROAD) flow/views.tcl)
+	$(call run_tool,fd_slice,views_typical,env $(fd_slice_ENV) $(SLICE_VIEWS_ENV) CORNER=typical \
+	  $(fd_slice_OPENROAD) flow/views.tcl)
+	$(call run_tool,fd_slice,views_fast,env $(fd_slice_ENV) $(SLICE_VIEWS_ENV) CORNER=fast \
+	  $(fd_slice_OPENROAD) flow/views.tcl)
 
 # targets by level and stage
 STAGES := synth scan floorplan pdn global place stitch cts global_route route eco final

@@ -55,9 +55,11 @@ file renamed over the old one leaves a running stage reading the old.
      - ``eco.tcl``
      - see below
    * - final, gds, views
-     - ``final.tcl``, ``gds.py``, ``abstract.tcl``
+     - ``final.tcl``, ``gds.py``, ``abstract.tcl``, ``views.tcl``
      - checks, DEF, netlist, SPEF, reports as sign-off reads the layout; GDS;
-       the slice's LEF and Liberty views, one corner a session
+       the slice's LEF, and its Liberty views one corner a session, with the
+       hand-off's corrections to ``write_timing_model`` (Integration notes,
+       Timing views)
 
 Clock tree stage
 ----------------
