@@ -358,10 +358,13 @@ foreach miss $misses {
 puts "eco: [llength $plans] hold endpoints to mend, $skipped left (ports or no setup slack)"
 
 # The buffer round routes the layout again, about as long as the route stage's
-# detailed routing. A level can turn it off (eco_hold_buffers 0), and hold
-# endpoints left are then reported below and stay open.
+# detailed routing, and has not yet converged on either level: on the rebuilt
+# slice (14 buffers) the router read 801, 789 and 789 markers in its first
+# three passes, and then stopped with DRT-1231 on two scan input pins of nets
+# that no buffer touched. It runs only where a level sets eco_hold_buffers to
+# 1, and hold endpoints left are reported below and stay open.
 if {![info exists eco_hold_buffers]} {
-  set eco_hold_buffers 1
+  set eco_hold_buffers 0
 }
 if {[llength $plans] && !$eco_hold_buffers} {
   puts "eco: buffer round off (eco_hold_buffers 0), [llength $plans] hold endpoints left open"
