@@ -19,17 +19,16 @@ routed slice alone is `doc/images/fd_slice_routed.png`.
 ## Targets and results
 
 Figures name their runs. The bench figures are from the RTL of this
-revision (`signoff run --only design,bench`). The routed figures of both
-levels and the sign-off runs are from the last full builds, on the floorplan
-and RTL before this revision: the slice from `make slice THREADS=10` at
-`296e5bb` with the ECO stage's setup round of `e8f10c9` and its recorded
-sign-off run, the top from `make top THREADS=14` at `17b7023` and its
-recorded sign-off run, and the own checks of `make signoff SIGNOFF_RUN=0` on
-both final netlists (run records Slice rebuilt, test clock feed and route
-repairs, and Top rebuilt on the present flow). The floorplan, the slice's
-clock tree and the trial top's placement and global route are from this
-revision's flow (run record Near-square top). Figures that rest on the
-typical-only SRAM views are estimates. Nothing is signed off.
+revision (`signoff run --only design,bench`). The slice's routed figures and
+its sign-off run are from this revision's rebuild on the near-square outline
+(`make slice` from the tree stage, ECO, final stage and views at `f22c416`,
+`signoff run signoff/fd_slice.toml --record`, run record Chunk words and the
+slice rebuild). The top's routed figures, its sign-off run and the own
+checks of `make signoff SIGNOFF_RUN=0` are from the last full build of the
+top, on the floorplan and RTL before the near-square outline: `make top
+THREADS=14` at `17b7023` on the previous slice (`e8f10c9`), run record Top
+rebuilt on the present flow. Figures that rest on the typical-only SRAM
+views are estimates. Nothing is signed off.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -37,17 +36,17 @@ typical-only SRAM views are estimates. Nothing is signed off.
 | Update port to engine queue, uncontended | at most 8 cycles | 8 | bench run `latency` |
 | Slice size | 24,000 cells | 20,805 in all (14,749 logic, 6,042 flops, 12 macros, 2 ties) at depth 5, since the bank request queue's unused second push port went | `make slice-synth` |
 | Top size | 26,000 cells (first planned at 16,000; raised for the four-entry ingress buffers, about 2,050 flip-flops) | 25,879 in all (18,901 logic, 6,967 flops, 9 macros, 2 ties), with the leaf gates of this revision | `make top-synth` |
-| Clock, 833 ps at SS | WNS 0 | slice routed (flow's final report after the ECO stage's setup round): setup +5.4 ps, hold +8.9 ps at FF; top, sign-off run: setup +5.3 ps at SS in every mode, hold -3.6 ps at FF in func (33 ingress entry registers) and -52.0 ps at FF in shift and capture (86 APB-to-core synchronizer and scan paths); flat timing of the whole hierarchy: setup -54.2 ps at SS (slice 2's chunk input registers from the top's chunk words), hold -24.8 ps at FF in func and -52.0 ps in shift and capture | slice: `make slice` at `e8f10c9`; top: `signoff run signoff/fd_top.toml` at `17b7023`; flat: `make signoff` own checks `flat_MODE_CORNER` |
-| Sign-off of the slice | SIGNOFF PASS | OPEN: 26 checks pass (record, drc, lvs, routing, equiv, rtl, gatesim, coverage, mutants, electrical, slack with setup +5.4 ps at SS and hold +8.9 ps at FF, ir at 0.34% and 0.27% against the slice's 0.5%, power 61.51 mW among them); clocks is open: port skew 63.4 ps at SS for one of 551 port registers, the root gate's enable register, behind the one port skew buffer of the tree stage | `signoff run signoff/fd_slice.toml --record` on the slice after the ECO stage's setup round (`e8f10c9`), run record Top rebuilt on the present flow |
-| Sign-off of the top | SIGNOFF PASS | OPEN: 22 checks pass (equiv, rtl, gatesim, bench, coverage, mutants, crossings, clocks with port skew 23.1 ps of 41.65, sdc, power 307.3 mW among them); open, each miss on the pending list: slack (hold, above), routing (91 markers in the western spine), drc (4 M4.AUX.3 there, 312 M4.W.3 inside the south slices' SRAMs), lvs (15 shorts), electrical (10 slew pins at SS, worst 360.3 ps), ir (2.59% and 2.63% against the top's 1.9% share) and levels (the slice is open) | `signoff run signoff/fd_top.toml --record` at `17b7023`, run record Top rebuilt on the present flow |
-| Skew and insertion delay across the hierarchy | 100 ps and 595 ps | own check on the final netlists of the old builds: registers 455.9 to 579.7 ps at SS, 123.9 ps of skew, insertion 600.5 ps (slice 0's SRAM clock pins); the slice's tree stage of this revision spans 365.6 to 418.3 ps at SS over its registers and SRAM pins (52.7 ps, 91.8 ps before), with no port skew buffer; the trial top's tree stage on the placed slice's views puts its registers' 99th percentile at 577.1 ps (600.3 ps before) | `make signoff` own check `clock_tree` at `17b7023`; `make slice` tree stage; run record Near-square top |
+| Clock, 833 ps at SS | WNS 0 | slice, sign-off run: setup +9.6 ps at SS, hold -25.4 ps at FF on three input port registers (crossbar lane 0), in every mode; top, sign-off run of the old build: setup +5.3 ps at SS in every mode, hold -3.6 ps at FF in func (33 ingress entry registers) and -52.0 ps at FF in shift and capture (86 APB-to-core synchronizer and scan paths); flat timing of the whole hierarchy: setup -54.2 ps at SS (slice 2's chunk input registers from the top's chunk words), hold -24.8 ps at FF in func and -52.0 ps in shift and capture | slice: `make slice` at `e8f10c9`; top: `signoff run signoff/fd_top.toml` at `17b7023`; flat: `make signoff` own checks `flat_MODE_CORNER` |
+| Sign-off of the slice | SIGNOFF PASS | OPEN: 27 checks pass (drc, lvs, routing, equiv, rtl, gatesim, coverage, mutants, electrical, clocks with port skew 32.9 ps of 41.65 and clock slew 48.8 ps of 60, ir at 0.365% and 0.350% against the slice's 0.4%, power 49.62 mW over the workload's window, goals with 12,520 um2 and 1.23 to 1 among them); slack is open: hold -25.4 ps at FF on three input port registers, whose clock arrives about 35 ps after the registers' mean, which the ECO stage's swaps cannot mend and its buffer round did not route | `signoff run signoff/fd_slice.toml -j 10 --record` at `f22c416`, run record Chunk words and the slice rebuild |
+| Sign-off of the top | SIGNOFF PASS | old build, OPEN: 22 checks pass (equiv, rtl, gatesim, bench, coverage, mutants, crossings, clocks with port skew 23.1 ps of 41.65, sdc, power 307.3 mW among them); open, each miss on the pending list: slack (hold, above), routing (91 markers in the western spine), drc (4 M4.AUX.3 there, 312 M4.W.3 inside the south slices' SRAMs), lvs (15 shorts), electrical (10 slew pins at SS, worst 360.3 ps), ir (2.59% and 2.63% against the top's 1.9% share) and levels (the slice is open) | `signoff run signoff/fd_top.toml --record` at `17b7023`, run record Top rebuilt on the present flow |
+| Skew and insertion delay across the hierarchy | 100 ps and 595 ps | own check on the final netlists of the old builds: registers 455.9 to 579.7 ps at SS, 123.9 ps of skew, insertion 600.5 ps (slice 0's SRAM clock pins); the rebuilt slice's registers read 350.3 to 410.5 ps at SS in its final report (60.2 ps; 91.8 ps before), with no port skew buffer, and its hand-off view gives 311.6 to 430.7 ps of insertion over both edges; the trial top's tree stage on the placed slice's views puts its registers' 99th percentile at 577.1 ps (600.3 ps before) | `make signoff` own check `clock_tree` at `17b7023`; `make slice` final report and views at `f22c416`; run record Near-square top |
 | Coverage | 90% of lines and branches | top 100% and 99.8%, slice 100% and 100% | `signoff run --only coverage` |
-| Floorplan | slices at most 1.5:1, 53% starting utilization, channels at most 12 um; die at most 13,150 um2 (slice) and 86,500 um2 (top), top at most 1.1:1 | slice 123.984 x 100.98 um (12,520 um2, 1.23 to 1) at 53.0%; top 279.828 x 294.57 um (82,429 um2, 1.05 to 1), channel 11.76 um; the routed top and its sign-off run are still on the old 264.06 x 318.33 um outline (1.21 to 1) | floorplan stage of `make slice` and of the trial top, run record Near-square top |
+| Floorplan | slices at most 1.5:1, 53% starting utilization, channels at most 12 um; die at most 13,150 um2 (slice) and 86,500 um2 (top), top at most 1.1:1 | slice 123.984 x 100.98 um (12,520 um2, 1.23 to 1) at 53.0%, routed on it (sign-off OPEN); top 279.828 x 294.57 um (82,429 um2, 1.05 to 1), channel 11.76 um, placed on the new slice's views; the routed top and its sign-off run are still on the old 264.06 x 318.33 um outline (1.21 to 1) | floorplan stages of `make slice` and `make top`, run records Near-square top and Chunk words and the slice rebuild |
 | SLVT share | at most 32% of instances | slice 0%, top 14.00%, chip 3.35% (final netlists) | `make signoff` own check `slvt_share` |
 | Clock gating | at least 95% of flops behind a gate | 99.07% (top 96.01%, slice 99.95%) on the final netlists; the top's synthesis of this revision puts 98.65% of its flops behind a gate | `make power-check` in `make signoff`; `make top-synth` |
 | Every SRAM disabled through idle | all | 106 enables of 53 SRAMs low through the idle window, final netlists | `make power-check` in `make signoff` |
 | Idle and two-port power | at most 15% and 45% of full load | 9.51% and 49.29% (two-port over its limit: 29.88 of 60.63 mW) on the final netlists, before the top's new leaf gates, with clocks propagated and the top-to-slice nets annotated | `make power-check` in `make signoff` |
-| Static IR drop at 1.25 times full load | at most 3% per rail, both levels added (shares 0.4% slice, 2.0% top) | own estimate on the final databases of the old builds, with the specification's SRAM powers: 1.37% on VDD, 1.46% on VSS; sign-off's drop check reads the old top alone at 2.60% and 2.64%, about 2.4% of it from the SRAMs' Liberty power (6.4 to 6.6 mW for each register file against 1.8 to 2.2 mW specified), and the old slice at 0.405% and 0.26% over the workload's window | `make ir-check` in `make signoff`; `signoff run --only power,ir` on the recorded databases, run record Static IR drop on the placed grids |
+| Static IR drop at 1.25 times full load | at most 3% per rail, both levels added (shares 0.4% slice, 2.0% top) | own estimate on the final databases of the old builds, with the specification's SRAM powers: 1.37% on VDD, 1.46% on VSS; sign-off's drop check reads the old top alone at 2.60% and 2.64%, about 2.4% of it from the SRAMs' Liberty power (6.4 to 6.6 mW for each register file against 1.8 to 2.2 mW specified), and the rebuilt slice at 0.365% and 0.350% over the workload's window | `make ir-check` in `make signoff`; `signoff run --only power,ir` on the old top, the slice's sign-off run at `f22c416`; run record Static IR drop on the placed grids |
 | Port budgets | 330 ps update, 420 ps engine, 5 ns APB | in the SDC, checked by `signoff --early` on both levels | `make check` |
 | Scan | 8 balanced chains a level, top chains through all slices | slice 755 to 756 flops a chain, top 3,887 to 3,891 with the slices (slices 0 to 3, then the top's segment); every chain shifts on the final netlists of both levels (`make signoff` at `17b7023`) | shift test `tests/scan/scan_shift.py` as `make scan-check` runs it in `make signoff` |
 
@@ -66,27 +65,33 @@ gates for the two-of-eight power (design review rows G1 to G3, assertion
 
 This revision lays the design out near square: the slice is 123.984 by
 100.98 um and the top 279.828 by 294.57 um, 1.05 to 1 (run record Near-square
-top). The slice was rebuilt on it in this revision's flow up to detailed
-routing: its tree stage spans 52.7 ps over registers and SRAM pins with no
-port skew buffer, its route stage's repairs left setup at +4.8 ps at SS and
-hold at +3.0 ps at FF on global-route parasitics, and detailed routing had
-come down to 3 markers when the run was stopped; its ECO, final stage and
-sign-off run are still to come. The top has been judged on the new
-outline only at a trial placement and global route (overflow 0, nets across
-the western spine's cut at 45 um down from 1,666 to 1,452), and is not
-rebuilt. The flow now repairs hold in shift and capture at the top's route
-stage, repairs slew with a wider margin there, swaps slow drivers in the
-ECO stage, and feeds the top's root from a buffer beside the clock pin.
-None of these has reached a routed top yet.
+top). The slice is rebuilt on it and reads SIGNOFF OPEN with 27 checks
+passing (run record Chunk words and the slice rebuild): setup +9.6 ps at SS,
+port skew 32.9 ps, drop 0.365% and 0.350% against its 0.4% share, and hold
+-25.4 ps at FF on three input port registers of crossbar lane 0, whose clock
+arrives about 35 ps after the registers' mean. The ECO stage's buffer round
+put 14 buffers before them, but its detailed routing read 801, 789 and 789
+markers in three passes and stopped with DRT-1231 on untouched scan inputs,
+so the round is off and the three misses are open.
 
-The last full builds, on the old floorplan, stand as recorded. The slice
-reads SIGNOFF OPEN with 26 checks passing; only port skew is open
-(`u_clocks.root_enable_reg`, 63.4 ps from the port registers' mean at SS).
-The top reads SIGNOFF OPEN with 22 checks passing: setup passes (+5.3 ps at
-SS), and hold misses by 3.6 ps at FF on 33 ingress entry registers in func
-and by up to 52.0 ps in shift and capture. Sign-off's power is now counted
-over the workload's measured window, without the specification's SRAM power
-added to Liberty's, which already exceeds it.
+The slice's views for the top now come from the hand-off's timing view
+script. The views that `write_timing_model` writes alone read setup 35 ps,
+hold 31 ps and clock-to-output 37 ps off the slice's own layout at SS (checks
+without the SDC's derates, clock-to-output from stale arrivals), so the last
+top was built and signed off on views that did not hold. Flat timing's
+setup miss into slices 0 and 2 came from the chunk words' 800 ps of slew at
+the slices' pins, which the views had no limit for: the top's constraints
+now hold every pin to 320 ps. The top is placed and its scan chains stitched
+on the new slice views. Its tree stage, routing and sign-off run are to
+come, and until then the top's figures above are those of the old build,
+which reads SIGNOFF OPEN with 22 checks passing: setup +5.3 ps at SS, hold
+-3.6 ps at FF on 33 ingress entry registers in func and up to -52.0 ps in
+shift and capture.
+
+The flow now has a global route stage of its own, whose database holds the
+repairs and the fill, so that detailed routing can be run again alone, and
+`make views` writes the hand-off views of both levels with a check of each
+timing view against its layout (Integration notes).
 
 `make signoff` runs the project's own checks after the sign-off runs (doc/signoff.rst).
 On the old final netlists the X check, scan shift through every chain of
@@ -99,14 +104,15 @@ and capture. The clock tree across the hierarchy fails (insertion 600.5 ps
 against 595, skew 123.9 ps against 100), and the two-of-eight power reads
 49.29% against 45%.
 
-Open, in `signoff/pending`: the top's hold and flat timing; its routing
-markers and shorts in the western spine; the M4.W.3 markers inside the
-slices' engine queues at the top (their cause is found and the grid changed,
-not yet rebuilt); slew pins; the top's drop against its share, a `tool:` row,
-since sign-off's drop check draws each SRAM at its Liberty power, three to
-four times the specification's, and the own drop estimate with the
-specification's powers stands in for it; the clock tree across the hierarchy; the slice's
-port skew; the two-of-eight power; the ECO round's routing; the top's aspect
+Open, in `signoff/pending`: the slice's hold at three input port
+registers; the top's hold and flat timing; its routing markers and shorts in
+the western spine; the M4.W.3 markers inside the slices' engine queues at
+the top (their cause is found and the grid changed, not yet rebuilt at the
+top); slew pins; the top's drop against its share, a `tool:` row, since
+sign-off's drop check draws each SRAM at its Liberty power, three to four
+times the specification's, and the own drop estimate with the
+specification's powers stands in for it; the clock tree across the
+hierarchy; the two-of-eight power; the ECO round's routing; the top's aspect
 ratio until the top is rebuilt.
 
 ## Layout of the repository
@@ -140,9 +146,10 @@ The test command, which CI runs from a clean checkout, is `make check`.
 | Command | Does |
 |---|---|
 | `make check` | the test command, run by CI: bench, coverage and mutants on both levels, the slice's flow through placement and scan stitching with the floorplan and scan checks, and early constraint checks of both levels |
-| `make slice`, `make top` | a level through clock tree, routing, ECO and final stage to GDS, with reports under `build/LEVEL/`; `make slice` also writes the slice's views for the top |
+| `make slice`, `make top` | a level through clock tree, global route, detailed routing, ECO and final stage to GDS, with reports under `build/LEVEL/`; `make slice` also writes the slice's views for the top |
 | `make slice-place`, `make top-place` and the other stage targets | a level up to that stage |
 | `make signoff` | both levels built, `signoff run` on each, then the project's own checks (doc/signoff.rst) |
 | `make signoff-rejects` | each own check on its bad inputs |
+| `make views`, `make views-rejects` | the hand-off views of both levels under `build/views/`, after `make signoff`, each timing view checked against its layout (Integration notes); the model check on a view with one arc moved |
 | `make scan-check`, `make power-check`, `make ir-check` | scan shift, power and clock gating, and static drop, also run by `make signoff` |
 | `make model` | the Murphi models and the crossbar cycle model (outside CI) |
