@@ -235,3 +235,23 @@ mutant checks pass. The top was not rebuilt in this pass: its placement and
 scan stitching ran on the new slice views at ``f22c416``, and its tree
 stage, which took 72 minutes at 14 threads in the previous build, did not
 fit before the end of the session.
+
+Top tree on the new slice views
+-------------------------------
+
+The top's tree stage was started at ``217bdb6`` (12 threads) on the placed
+and stitched top and the rebuilt slice's views. Its report after the tree is
+built, before the setup and hold repairs, reads at SS::
+
+    tree slow registers 6814 insertion_max 528.2 insertion_min 488.7 skew 39.5 mean 501.4
+    tree slow hierarchy insertion_max 573.7 insertion_min 488.7 skew 85.0
+    tree fast hierarchy insertion_max 366.0 insertion_min 321.0 skew 45.0
+
+The hierarchy line counts the slices' registers through their views' clock
+tree paths. Against the previous build's 455.9 to 579.7 ps (123.9 ps of skew,
+600.5 ps of insertion, own check on the final netlists), the clock port
+buffer, the slices' trunk at their pins' centre and the slice's narrower
+span bring skew to 85.0 ps and insertion to 573.7 ps, within the 100 ps and
+595 ps, on a tree not yet repaired or routed. Setup before the repairs read
+-169.8 ps at SS (-187 ps in the previous build). The stage was cut off by the
+end of the session, so its repairs and everything after it are to come.
