@@ -247,11 +247,13 @@ built, before the setup and hold repairs, reads at SS::
     tree slow hierarchy insertion_max 573.7 insertion_min 488.7 skew 85.0
     tree fast hierarchy insertion_max 366.0 insertion_min 321.0 skew 45.0
 
-The hierarchy line counts the slices' registers through their views' clock
-tree paths. Against the previous build's 455.9 to 579.7 ps (123.9 ps of skew,
-600.5 ps of insertion, own check on the final netlists), the clock port
+The hierarchy line adds the slice's own register arrivals (its final report,
+350.3 to 410.5 ps at SS) at each slice's clock pin; the SRAMs' clock pins are
+not in it, and the own check of ``make signoff`` counts them too. Against the
+previous build's 455.9 to 579.7 ps (123.9 ps of skew, 600.5 ps of insertion
+at slice 0's SRAM clock pins, own check on the final netlists), the clock port
 buffer, the slices' trunk at their pins' centre and the slice's narrower
-span bring skew to 85.0 ps and insertion to 573.7 ps, within the 100 ps and
-595 ps, on a tree not yet repaired or routed. Setup before the repairs read
+span bring the registers' skew to 85.0 ps and insertion to 573.7 ps, within
+the 100 ps and 595 ps, on a tree not yet repaired or routed. Setup before the repairs read
 -169.8 ps at SS (-187 ps in the previous build). The stage was cut off by the
 end of the session, so its repairs and everything after it are to come.
