@@ -118,3 +118,21 @@ if {$mode eq "func"} {
   set_false_path -hold -from [get_clocks apb_clk] -to [get_clocks core_clk]
   set_false_path -hold -from [get_clocks core_clk] -to [get_clocks apb_clk]
 }
+
+# The slices' scan inputs in function and capture modes. scan_en is held at 0
+# there; in each slice the scan_in bits reach only SI pins of scan flops whose
+# SE pins the slice's scan_en drives, and each slice's scan_en is driven from
+# the top's scan_en through buffers (make scan-cone-check shows both on the
+# final netlists of both levels). No register can take a scan input in these
+# modes, so its setup is timed in shift mode only, as the flow's repairs
+# treat it. Hold stays timed in every mode. The slices' pins are endpoints
+# where a slice is a hardened block, and lie inside paths where the slice
+# netlist is linked in (flat timing).
+if {$mode ne "shift"} {
+  set slice_scan_inputs [get_pins {u_slice*/scan_in[*]}]
+  if {[get_property [lindex $slice_scan_inputs 0] is_hierarchical]} {
+    set_false_path -setup -through $slice_scan_inputs
+  } else {
+    set_false_path -setup -to $slice_scan_inputs
+  }
+}

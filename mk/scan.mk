@@ -7,7 +7,7 @@ SCAN_SLICE_DB ?= $(BUILD)/fd_slice/stitch.odb
 SCAN_SLICE_PLACED := $(BUILD)/fd_slice/place.odb
 SCAN_SHIFT := python3 tests/scan/scan_shift.py
 
-.PHONY: scan-stitch scan-check scan-slice-check scan-top-check scan-rejects
+.PHONY: scan-stitch scan-check scan-slice-check scan-top-check scan-cone-check scan-rejects
 
 # Chains stitched into the scan folder from the placed databases as they
 # stand, for the shift test ahead of the back end. The placed databases are
@@ -34,7 +34,14 @@ scan-slice-check:
 scan-top-check:
 	$(SCAN_SHIFT) --level fd_top --netlist $(SCAN_TOP_NETLIST) --chains $(SCAN_TOP_CHAINS) \
 	  --slice-netlist $(SCAN_SLICE_NETLIST) --slice-chains $(SCAN_SLICE_CHAINS) --out $(SCAN_OUT)/shift_fd_top
-scan-check: scan-slice-check scan-top-check
+# The proof behind the top SDC's setup false path to the slices' scan inputs
+# in function and capture modes: each scan_in bit reaches only SI pins whose
+# SE the slice's scan_en drives, and each slice's scan_en is the top's.
+SCAN_CONE := python3 tests/scan/scan_in_cone.py
+scan-cone-check:
+	$(SCAN_CONE) slice $(SCAN_SLICE_NETLIST)
+	$(SCAN_CONE) top $(SCAN_TOP_NETLIST)
+scan-check: scan-slice-check scan-top-check scan-cone-check
 
 # A slice with one chain cut must fail the shift on wrong bits, and a slice
 # with a clock gate that stays closed in shift must stop the stitch, each for
@@ -62,4 +69,13 @@ scan-rejects:
 	@grep -q "^FLOW-ERROR: clock gate .* stays closed in shift" $(SCAN_OUT)/rejects/closed_gate.log || \
 	  { tail -5 $(SCAN_OUT)/rejects/closed_gate.log; echo "scan rejects: FAIL, the stitch stopped for another reason"; exit 1; }
 	@grep "^FLOW-ERROR" $(SCAN_OUT)/rejects/closed_gate.log
-	@echo "scan rejects: PASS, the cut chain and the closed clock gate were rejected"
+	@if $(SCAN_CONE) slice tests/cases/scan_in_cone_bad.v > $(SCAN_OUT)/rejects/cone_slice.out 2>&1; then \
+	  cat $(SCAN_OUT)/rejects/cone_slice.out; echo "scan rejects: FAIL, a scan input that reaches a D pin passed"; exit 1; fi
+	@grep -q "^FAIL scan_in\[1\] reaches SDFHx1_ASAP7_75t_R flop1/D" $(SCAN_OUT)/rejects/cone_slice.out || \
+	  { cat $(SCAN_OUT)/rejects/cone_slice.out; echo "scan rejects: FAIL, the cone check stopped for another reason"; exit 1; }
+	@if $(SCAN_CONE) top tests/cases/scan_in_cone_bad.v > $(SCAN_OUT)/rejects/cone_top.out 2>&1; then \
+	  cat $(SCAN_OUT)/rejects/cone_top.out; echo "scan rejects: FAIL, a slice scan_en from a gate passed"; exit 1; fi
+	@grep -q "^FAIL u_slice1/scan_en: driven by AND2x2" $(SCAN_OUT)/rejects/cone_top.out || \
+	  { cat $(SCAN_OUT)/rejects/cone_top.out; echo "scan rejects: FAIL, the cone check stopped for another reason"; exit 1; }
+	@grep -h "^FAIL" $(SCAN_OUT)/rejects/cone_slice.out $(SCAN_OUT)/rejects/cone_top.out
+	@echo "scan rejects: PASS, the cut chain, the closed clock gate and both bad scan input cones were rejected"
