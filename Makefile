@@ -144,7 +144,7 @@ $(eval $(call backend,fd_top,$(ASAP7)/lef/fakeregfile_64x64.lef $(ASAP7)/lef/fak
 # without derates and its stale clock-to-output; the abstract script's own
 # view of the slow corner is replaced.
 $(BUILD)/fd_slice/abstract.stamp: $(BUILD)/fd_slice/final.odb $(BUILD)/fd_slice/final.spef flow/abstract.tcl \
-  flow/views.tcl $(BACKEND) constraints/fd_slice.sdc $(fd_slice_SETTINGS) FORCE
+  flow/views.tcl flow/views_common.tcl $(BACKEND) constraints/fd_slice.sdc $(fd_slice_SETTINGS) FORCE
 	$(stamp)
 SLICE_VIEWS := $(BUILD)/fd_slice/fd_slice.lef $(foreach corner,slow typical fast,$(BUILD)/fd_slice/fd_slice_$(corner).lib)
 SLICE_VIEWS_ENV := IN_DB=$(BUILD)/fd_slice/final.odb SPEF_FILE=$(BUILD)/fd_slice/final.spef

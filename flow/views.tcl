@@ -1,27 +1,12 @@
 source $::env(FLOW_DIR)/load.tcl
+source $::env(FLOW_DIR)/views_common.tcl
 
 # One corner a session. With several loaded, the first corner's arrivals
 # stay behind and every view gets its clock-to-output.
 set corner $::env(CORNER)
 set work $out/work
 file mkdir $work
-set ::env(SDC_TIMING_MODEL) 1
-read_libraries $corner
-# blocks' early views for min delays
-foreach name $blocks {
-  set early $::env(BUILD_DIR)/$name/early/${name}_$corner.lib
-  if {![file exists $early]} {
-    fail "no early view $early"
-  }
-  read_liberty -min $early
-}
-read_db $::env(IN_DB)
-read_constraints
-# the top's SDC keeps its output load under SDC_TIMING_MODEL
-set_load 0 [all_outputs]
-set_propagated_clock [all_clocks]
-read_spef $::env(SPEF_FILE)
-write_sdc -no_timestamp -digits 6 $work/model_$corner.sdc
+read_layout_for_views $corner $work/model_$corner.sdc
 
 # input clocks and generated clocks
 set file [open $work/model_$corner.sdc]

@@ -1,4 +1,5 @@
 source $::env(FLOW_DIR)/backend.tcl
+source $::env(FLOW_DIR)/views_common.tcl
 
 set corner $::env(CORNER)
 set mode $::env(MODE)
@@ -14,14 +15,7 @@ foreach lib [corner_lib_files $corner] {
   read_liberty $lib
 }
 set out $views
-# blocks' early views for min delays
-foreach name $blocks {
-  set early $::env(BUILD_DIR)/$name/early/${name}_$corner.lib
-  if {![file exists $early]} {
-    fail "no early view $early"
-  }
-  read_liberty -min $early
-}
+read_early_block_views $corner
 read_db $::env(IN_DB)
 read_spef $::env(SPEF_FILE)
 

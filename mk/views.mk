@@ -11,7 +11,7 @@ VIEWS_TOLERANCE_PS ?= 5
 VIEWS_SIGNOFF ?= $(VIEWS_BUILD)/signoff
 VIEWS_POWER_REPORT ?= $(abspath $(POWER_OUT))/power.txt
 VIEWS_OPENROAD := openroad -no_init -exit -threads $(VIEWS_THREADS)
-VIEWS_FLOW := flow/views.tcl flow/load.tcl flow/platform.tcl
+VIEWS_FLOW := flow/views.tcl flow/views_common.tcl flow/load.tcl flow/platform.tcl
 
 .PHONY: views views-slice views-top views-rejects
 
@@ -51,7 +51,8 @@ $(VIEWS_OUT)/$(1)/$(1)_%.lib $(VIEWS_OUT)/$(1)/early/$(1)_%.lib: $(VIEWS_BUILD)/
 	$$(call run_tool,$(1),views_$$*,env $$($(1)_VIEWS_ENV) CORNER=$$* $(VIEWS_OPENROAD) flow/views.tcl)
 
 # a view off its layout by more than the tolerance fails the target
-$(VIEWS_OUT)/$(1)/check_%.txt: $(VIEWS_OUT)/$(1)/$(1)_%.lib $(VIEWS_OUT)/$(1)/early/$(1)_%.lib tests/views/model_check.tcl
+$(VIEWS_OUT)/$(1)/check_%.txt: $(VIEWS_OUT)/$(1)/$(1)_%.lib $(VIEWS_OUT)/$(1)/early/$(1)_%.lib tests/views/model_check.tcl \
+  flow/views_common.tcl
 	@echo "model check $(1) $$*"
 	@start=$$$$(date +%s); env $$($(1)_VIEWS_ENV) CORNER=$$* MODEL_LIB=$$< EARLY_LIB=$(VIEWS_OUT)/$(1)/early/$(1)_$$*.lib \
 	  TOLERANCE_PS=$(VIEWS_TOLERANCE_PS) REPORT=$$@ \
@@ -62,7 +63,7 @@ $(VIEWS_OUT)/$(1)/check_%.txt: $(VIEWS_OUT)/$(1)/$(1)_%.lib $(VIEWS_OUT)/$(1)/ea
 	  test $$$$status -eq 0 && grep -q "^model check $(1) $$*: PASS" $$@
 
 $(VIEWS_OUT)/$(1)/paths_%.txt: $(VIEWS_BUILD)/$(1)/final.odb $(VIEWS_BUILD)/$(1)/final.spef flow/views_reports.tcl \
-  flow/backend.tcl constraints/$(1).sdc $(foreach corner,$(VIEWS_CORNERS),$(subst %,$(corner),$(2)))
+  flow/views_common.tcl flow/backend.tcl constraints/$(1).sdc $(foreach corner,$(VIEWS_CORNERS),$(subst %,$(corner),$(2)))
 	@mkdir -p $$(dir $$@)
 	$$(call run_tool,$(1),paths_$$*,env $$($(1)_VIEWS_ENV) MODE=$$(word 1,$$(subst _, ,$$*)) \
 	  CORNER=$$(word 2,$$(subst _, ,$$*)) $(VIEWS_OPENROAD) flow/views_reports.tcl)

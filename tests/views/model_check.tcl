@@ -1,6 +1,7 @@
 # The views are compared as the level above reads them. The SDC's derates
 # scale their delay arcs and leave their checks as written.
 source $::env(FLOW_DIR)/load.tcl
+source $::env(FLOW_DIR)/views_common.tcl
 
 set corner $::env(CORNER)
 set tolerance [expr {[info exists ::env(TOLERANCE_PS)] ? $::env(TOLERANCE_PS) : 5.0}]
@@ -190,23 +191,9 @@ if {[catch {
   set view [read_view $::env(MODEL_LIB)]
 
   # layout under the views' SDC
-  set ::env(SDC_TIMING_MODEL) 1
-  read_libraries $corner
-  foreach name $blocks {
-    set early $::env(BUILD_DIR)/$name/early/${name}_$corner.lib
-    if {![file exists $early]} {
-      error "no early view $early"
-    }
-    read_liberty -min $early
-  }
-  read_db $::env(IN_DB)
-  read_constraints
-  set_load 0 [all_outputs]
-  set_propagated_clock [all_clocks]
-  read_spef $::env(SPEF_FILE)
   file mkdir [file dirname $::env(REPORT)]/work
   set sdc_file [file dirname $::env(REPORT)]/work/[file rootname [file tail $::env(REPORT)]].sdc
-  write_sdc -no_timestamp -digits 6 $sdc_file
+  read_layout_for_views $corner $sdc_file
   set file [open $sdc_file]
   set sdc [read $file]
   close $file
