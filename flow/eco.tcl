@@ -358,13 +358,16 @@ foreach miss $misses {
 puts "eco: [llength $plans] hold endpoints to mend, $skipped left (ports or no setup slack)"
 
 # The buffer round routes the layout again, about as long as the route stage's
-# detailed routing, and has not yet converged on either level: on the rebuilt
-# slice (14 buffers) the router read 801, 789 and 789 markers in its first
-# three passes, and then stopped with DRT-1231 on two scan input pins of nets
-# that no buffer touched. It runs only where a level sets eco_hold_buffers to
-# 1, and hold endpoints left are reported below and stay open.
+# detailed routing: the router's first pass goes over every tile. On the
+# rebuilt slice (14 buffers) an earlier form of this round read 801, 789 and
+# 789 markers in its first three passes and then stopped with DRT-1231 on two
+# scan input pins of nets that no buffer touched, far from every new cell.
+# The router is now run again once after DRT-1231, with the wires of the nets
+# it names destroyed (see route_eco below). A level that cannot afford the
+# round sets eco_hold_buffers to 0; hold endpoints left are reported below and
+# stay open.
 if {![info exists eco_hold_buffers]} {
-  set eco_hold_buffers 0
+  set eco_hold_buffers 1
 }
 if {[llength $plans] && !$eco_hold_buffers} {
   puts "eco: buffer round off (eco_hold_buffers 0), [llength $plans] hold endpoints left open"
@@ -498,7 +501,46 @@ check_supplies
 if {![info exists detail_route_end_iter]} {
   set detail_route_end_iter 64
 }
-detailed_route -output_drc $out/eco_drc.rpt -verbose 1 -droute_end_iter $detail_route_end_iter
+# DRT-1231 (a pin without an access point) can stop the router on a routed
+# database, on nets that no edit touched. Their wires are destroyed and the
+# router is run once more; a second stop, or any other error, fails the stage.
+proc route_eco {out end_iter} {
+  for {set attempt 1} {$attempt <= 2} {incr attempt} {
+    set log $out/eco_route_attempt$attempt.log
+    set command [list detailed_route -output_drc $out/eco_drc.rpt -drc_report_iter_step 1 \
+      -verbose 1 -droute_end_iter $end_iter]
+    if {![catch {tee -file $log $command} error]} {
+      return
+    }
+    if {$attempt == 2 || ![string match *DRT-1231* $error]} {
+      fail "detailed routing stopped: $error"
+    }
+    set file [open $log]
+    set text [read $file]
+    close $file
+    set pins [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} $text]
+    if {![llength $pins]} {
+      fail "DRT-1231 without a pin name in $log"
+    }
+    foreach {line pin} $pins {
+      set slash [string last / $pin]
+      set inst [[block] findInst [string range $pin 0 [expr {$slash - 1}]]]
+      if {$inst eq "NULL"} {
+        fail "DRT-1231 names $pin, which is not in the layout"
+      }
+      set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        fail "DRT-1231 names $pin, which has no net in the layout"
+      }
+      set net [$iterm getNet]
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      puts "eco: DRT-1231 on $pin, wire of [$net getName] destroyed, routing again"
+    }
+  }
+}
+route_eco $out $detail_route_end_iter
 check_antennas
 write_db $out/eco.odb
 
