@@ -357,15 +357,16 @@ foreach miss $misses {
 }
 puts "eco: [llength $plans] hold endpoints to mend, $skipped left (ports or no setup slack)"
 
-# The buffer round routes the layout again, about as long as the route stage's
-# detailed routing: the router's first pass goes over every tile. On the
-# rebuilt slice (14 buffers) an earlier form of this round read 801, 789 and
-# 789 markers in its first three passes and then stopped with DRT-1231 on two
-# scan input pins of nets that no buffer touched, far from every new cell.
-# The router is now run again once after DRT-1231, with the wires of the nets
-# it names destroyed (see route_eco below). A level that cannot afford the
-# round sets eco_hold_buffers to 0; hold endpoints left are reported below and
-# stay open.
+# The buffer round routes the layout again: the router's first pass goes over
+# every tile. On the rebuilt slice (14 buffers) an earlier form of this round
+# read 801, 789 and 789 markers in its first three passes, almost all of them
+# the tree's non-default spacing (see below), and then stopped with DRT-1231
+# on two scan input pins of nets that no buffer touched. With the rules taken
+# off, the slice's round routed clean in four passes and 15 minutes at 5
+# threads. The router is also run again once after DRT-1231, with the wires of
+# the nets it names destroyed (see route_eco below). A level that cannot
+# afford the round sets eco_hold_buffers to 0; hold endpoints left are
+# reported below and stay open.
 if {![info exists eco_hold_buffers]} {
   set eco_hold_buffers 1
 }
@@ -501,6 +502,22 @@ check_supplies
 if {![info exists detail_route_end_iter]} {
   set detail_route_end_iter 64
 }
+# Run again on the routed database, the router reads the tree's non-default
+# rules (double spacing on its root and gate nets) against the wires that the
+# route stage drew under them: on the slice, 773 of the 789 markers left after
+# the second pass of an earlier form of this round were metal spacings, 558 of
+# them between clock nets or other nets and the M2 rails, where the route
+# stage's own run had ended at 0 and sign-off's deck reads none. The rules are
+# taken off for the ECO's routing; the clock wires keep the spacing they were
+# drawn with.
+set ndr_nets 0
+foreach net [[block] getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+    incr ndr_nets
+  }
+}
+puts "eco: non-default rules taken off $ndr_nets nets for the ECO's routing"
 # DRT-1231 (a pin without an access point) can stop the router on a routed
 # database, on nets that no edit touched. Their wires are destroyed and the
 # router is run once more; a second stop, or any other error, fails the stage.

@@ -107,10 +107,5 @@ set hold_modes {shift capture}
 # record Top spine height). The violations left are reported in
 # route_drc.rpt and listed as misses.
 set detail_route_end_iter 4
-# The ECO stage's hold buffer round is off. On the routed top its detailed
-# routing did not converge (1,305 router markers after the first pass, 1,169
-# after the second, then DRT-1231 on a pin that no buffer touched, at about
-# 20 minutes a pass).
-set eco_hold_buffers 0
 set fill_cells {DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx2_ASAP7_75t_R
   DECAPx1_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
