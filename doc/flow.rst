@@ -161,14 +161,10 @@ global-route callback), so the round is scripted:
   enable pins of one long net, whose driver was already SLVT; the route
   stage's wider slew margin at the top is for that net;
 - the buffer round below runs unless a level sets ``eco_hold_buffers`` to
-  0, as the top does: on the rebuilt top its detailed routing did not
-  converge (1,305 router markers after the first pass and 1,169 after the
-  second, mostly M1 and M2 spacing, about 20 minutes a pass at 14 threads,
-  and then DRT-1231, a scan input pin without an access point, on a net that
-  no buffer touched). Hold endpoints left without it stay open and are
-  counted in ``eco_slack.txt``. The slice needs it for its input ports,
-  where the registers' late clock leaves nothing for a flavour swap to slow
-  (run record Chunk words and the slice rebuild);
+  0. Hold endpoints left without it stay open and are counted in
+  ``eco_slack.txt``. The slice needs it for its input ports, where the
+  registers' late clock leaves nothing for a flavour swap to slow (run record
+  ECO routing and the slice's hold);
 - in the buffer round, each endpoint whose hold slack at FF is under
   ``eco_hold_margin`` gets a chain of buffers in front of its pin, as
   many as its slack needs at an estimated 9 ps each to reach the route
@@ -179,9 +175,27 @@ global-route callback), so the round is scripted:
 - the fill goes back where it was, and a fill cell that a new cell overlaps
   gives way to one-site filler cells of its flavour on the free sites, so
   that the routed wires keep the cells they were routed against;
-- the nets that lost a load are unrouted, the incremental global route and
-  detailed routing follow, and the result is extracted and reported again
-  (``eco_slack.txt``).
+- the nets that lost a load are unrouted and the incremental global route
+  follows;
+- the tree's non-default rules (double spacing on its root and gate nets)
+  are taken off before detailed routing. Run again on a routed database, the
+  router read them against the wires that the route stage had drawn under
+  them: 773 of the 789 markers that an earlier form of the round left on the
+  slice after its second pass, 558 of them against the M2 rails, none of them
+  read by sign-off's deck. The clock wires keep the spacing they were drawn
+  with;
+- detailed routing runs with a marker report each pass
+  (``eco_drc.rpt-N.rpt``). Should it stop with DRT-1231 (a pin without an
+  access point, seen on nets that no edit touched), the wires of the nets it
+  names are destroyed and it runs once more; a second stop fails the stage.
+  That retry has not been needed on the slice since the rules came off,
+  and the top has not run the round since;
+- the result is extracted and reported again (``eco_slack.txt``).
+
+On the rebuilt slice the round put 14 buffers before three input port
+registers; the router went 28, 18, 8 and 0 markers in 15 minutes at 5
+threads, and hold at FF went from -26.1 to +1.8 ps with setup at SS unchanged
+at +9.6 ps (run record ECO routing and the slice's hold).
 
 With no hold endpoint to mend, or with the buffer round off, the routed
 database passes on with the swaps alone, its wires unchanged.

@@ -20,15 +20,16 @@ routed slice alone is `doc/images/fd_slice_routed.png`.
 
 Figures name their runs. The bench figures are from the RTL of this
 revision (`signoff run --only design,bench`). The slice's routed figures and
-its sign-off run are from this revision's rebuild on the near-square outline
-(`make slice` from the tree stage, ECO, final stage and views at `f22c416`,
-`signoff run signoff/fd_slice.toml --record`, run record Chunk words and the
-slice rebuild). The top's routed figures, its sign-off run and the own
-checks of `make signoff SIGNOFF_RUN=0` are from the last full build of the
-top, on the floorplan and RTL before the near-square outline: `make top
-THREADS=14` at `17b7023` on the previous slice (`e8f10c9`), run record Top
-rebuilt on the present flow. Figures that rest on the typical-only SRAM
-views are estimates. Nothing is signed off.
+its sign-off run are from its rebuild on the near-square outline, ECO stage
+with the hold buffer round, final stage and views at `4c5589c` (`make slice
+THREADS=5`), signed off at `57407f3` (`signoff run signoff/fd_slice.toml
+--record`, run record ECO routing and the slice's hold). The top's routed
+figures, its sign-off run and the own checks of `make signoff SIGNOFF_RUN=0`
+are from the last full build of the top, on the floorplan and RTL before
+the near-square outline: `make top THREADS=14` at `17b7023` on the previous
+slice (`e8f10c9`), run record Top rebuilt on the present flow. Figures that
+rest on the typical-only SRAM views are estimates. The slice is signed off;
+the top is not.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -36,12 +37,12 @@ views are estimates. Nothing is signed off.
 | Update port to engine queue, uncontended | at most 8 cycles | 8 | bench run `latency` |
 | Slice size | 24,000 cells | 20,805 in all (14,749 logic, 6,042 flops, 12 macros, 2 ties) at depth 5, since the bank request queue's unused second push port went | `make slice-synth` |
 | Top size | 26,000 cells (first planned at 16,000; raised for the four-entry ingress buffers, about 2,050 flip-flops) | 25,879 in all (18,901 logic, 6,967 flops, 9 macros, 2 ties), with the leaf gates of this revision | `make top-synth` |
-| Clock, 833 ps at SS | WNS 0 | slice, sign-off run: setup +9.6 ps at SS, hold -25.4 ps at FF on three input port registers (crossbar lane 0), in every mode; top, sign-off run of the old build: setup +5.3 ps at SS in every mode, hold -3.6 ps at FF in func (33 ingress entry registers) and -52.0 ps at FF in shift and capture (86 APB-to-core synchronizer and scan paths); flat timing of the whole hierarchy: setup -54.2 ps at SS (slice 2's chunk input registers from the top's chunk words), hold -24.8 ps at FF in func and -52.0 ps in shift and capture | slice: `make slice` at `e8f10c9`; top: `signoff run signoff/fd_top.toml` at `17b7023`; flat: `make signoff` own checks `flat_MODE_CORNER` |
-| Sign-off of the slice | SIGNOFF PASS | OPEN: 27 checks pass (drc, lvs, routing, equiv, rtl, gatesim, coverage, mutants, electrical, clocks with port skew 32.9 ps of 41.65 and clock slew 48.8 ps of 60, ir at 0.365% and 0.350% against the slice's 0.4%, power 49.62 mW over the workload's window, goals with 12,520 um2 and 1.23 to 1 among them); slack is open: hold -25.4 ps at FF on three input port registers, whose clock arrives about 35 ps after the registers' mean, which the ECO stage's swaps cannot mend and its buffer round did not route | `signoff run signoff/fd_slice.toml -j 10 --record` at `f22c416`, run record Chunk words and the slice rebuild |
+| Clock, 833 ps at SS | WNS 0 | slice, sign-off run: setup +9.6 ps at SS, hold +1.7 ps at FF, +13.7 ps at TT and +31.5 ps at SS, in every mode; top, sign-off run of the old build: setup +5.3 ps at SS in every mode, hold -3.6 ps at FF in func (33 ingress entry registers) and -52.0 ps at FF in shift and capture (86 APB-to-core synchronizer and scan paths); flat timing of the whole hierarchy: setup -54.2 ps at SS (slice 2's chunk input registers from the top's chunk words), hold -24.8 ps at FF in func and -52.0 ps in shift and capture | slice: `signoff run signoff/fd_slice.toml` at `57407f3`; top: `signoff run signoff/fd_top.toml` at `17b7023`; flat: `make signoff` own checks `flat_MODE_CORNER` |
+| Sign-off of the slice | SIGNOFF PASS | PASS: 28 checks pass, among them slack (setup +9.6 ps at SS, hold +1.7 ps at FF), drc and routing (0 markers), lvs, equiv, rtl, gatesim, coverage, mutants (93.3% killed), electrical, clocks (port skew 32.9 ps of 41.65, clock slew 48.8 ps of 60), ir (0.365% against the slice's 0.4%), power (49.62 mW over the workload's window) and goals (12,520 um2, 1.23 to 1) | `signoff run signoff/fd_slice.toml -j 4 --record` at `57407f3`, run record ECO routing and the slice's hold |
 | Sign-off of the top | SIGNOFF PASS | old build, OPEN: 22 checks pass (equiv, rtl, gatesim, bench, coverage, mutants, crossings, clocks with port skew 23.1 ps of 41.65, sdc, power 307.3 mW among them); open, each miss on the pending list: slack (hold, above), routing (91 markers in the western spine), drc (4 M4.AUX.3 there, 312 M4.W.3 inside the south slices' SRAMs), lvs (15 shorts), electrical (10 slew pins at SS, worst 360.3 ps), ir (2.59% and 2.63% against the top's 1.9% share) and levels (the slice is open) | `signoff run signoff/fd_top.toml --record` at `17b7023`, run record Top rebuilt on the present flow |
 | Skew and insertion delay across the hierarchy | 100 ps and 595 ps | own check on the final netlists of the old builds: registers 455.9 to 579.7 ps at SS, 123.9 ps of skew, insertion 600.5 ps (slice 0's SRAM clock pins); the rebuilt slice's registers read 350.3 to 410.5 ps at SS in its final report (60.2 ps; 91.8 ps before), with no port skew buffer, and its hand-off view gives 311.6 to 430.7 ps of insertion over both edges; the top's tree stage on the rebuilt slice's views, before its repairs, reads the registers of both levels at 488.7 to 573.7 ps at SS (85.0 ps of skew, SRAM clock pins not counted) | `make signoff` own check `clock_tree` at `17b7023`; `make slice` final report and views at `f22c416`; `make top-cts` report at `217bdb6`; run records Near-square top and Chunk words and the slice rebuild |
 | Coverage | 90% of lines and branches | top 100% and 99.8%, slice 100% and 100% | `signoff run --only coverage` |
-| Floorplan | slices at most 1.5:1, 53% starting utilization, channels at most 12 um; die at most 13,150 um2 (slice) and 86,500 um2 (top), top at most 1.1:1 | slice 123.984 x 100.98 um (12,520 um2, 1.23 to 1) at 53.0%, routed on it (sign-off OPEN); top 279.828 x 294.57 um (82,429 um2, 1.05 to 1), channel 11.76 um, placed on the new slice's views; the routed top and its sign-off run are still on the old 264.06 x 318.33 um outline (1.21 to 1) | floorplan stages of `make slice` and `make top`, run records Near-square top and Chunk words and the slice rebuild |
+| Floorplan | slices at most 1.5:1, 53% starting utilization, channels at most 12 um; die at most 13,150 um2 (slice) and 86,500 um2 (top), top at most 1.1:1 | slice 123.984 x 100.98 um (12,520 um2, 1.23 to 1) at 53.0%, routed on it and signed off (PASS); top 279.828 x 294.57 um (82,429 um2, 1.05 to 1), channel 11.76 um, placed on the new slice's views; the routed top and its sign-off run are still on the old 264.06 x 318.33 um outline (1.21 to 1) | floorplan stages of `make slice` and `make top`, run records Near-square top and Chunk words and the slice rebuild |
 | SLVT share | at most 32% of instances | slice 0%, top 14.00%, chip 3.35% (final netlists) | `make signoff` own check `slvt_share` |
 | Clock gating | at least 95% of flops behind a gate | 99.07% (top 96.01%, slice 99.95%) on the final netlists; the top's synthesis of this revision puts 98.65% of its flops behind a gate | `make power-check` in `make signoff`; `make top-synth` |
 | Every SRAM disabled through idle | all | 106 enables of 53 SRAMs low through the idle window, final netlists | `make power-check` in `make signoff` |
@@ -65,14 +66,14 @@ gates for the two-of-eight power (design review rows G1 to G3, assertion
 
 This revision lays the design out near square: the slice is 123.984 by
 100.98 um and the top 279.828 by 294.57 um, 1.05 to 1 (run record Near-square
-top). The slice is rebuilt on it and reads SIGNOFF OPEN with 27 checks
-passing (run record Chunk words and the slice rebuild): setup +9.6 ps at SS,
-port skew 32.9 ps, drop 0.365% and 0.350% against its 0.4% share, and hold
--25.4 ps at FF on three input port registers of crossbar lane 0, whose clock
-arrives about 35 ps after the registers' mean. The ECO stage's buffer round
-put 14 buffers before them, but its detailed routing read 801, 789 and 789
-markers in three passes and stopped with DRT-1231 on untouched scan inputs,
-so the round is off and the three misses are open.
+top). The slice is rebuilt on it and signed off: SIGNOFF PASS with 28 checks
+passing (run record ECO routing and the slice's hold). Its last misses, hold
+at three input port registers of crossbar lane 0 whose clock arrives about
+35 ps after the registers' mean, are mended by the ECO stage's buffer round,
+whose routing now converges: its router had read the tree's non-default
+spacing against the route stage's own clock wires (773 of 789 stuck
+markers), and with those rules taken off for the ECO's routing 14 buffers
+routed clean in four passes.
 
 The slice's views for the top now come from the hand-off's timing view
 script. The views that `write_timing_model` writes alone read setup 35 ps,
@@ -81,12 +82,22 @@ without the SDC's derates, clock-to-output from stale arrivals), so the last
 top was built and signed off on views that did not hold. Flat timing's
 setup miss into slices 0 and 2 came from the chunk words' 800 ps of slew at
 the slices' pins, which the views had no limit for: the top's constraints
-now hold every pin to 320 ps. The top is placed and its scan chains stitched
-on the new slice views. Its tree stage, routing and sign-off run are to
-come, and until then the top's figures above are those of the old build,
-which reads SIGNOFF OPEN with 22 checks passing: setup +5.3 ps at SS, hold
--3.6 ps at FF on 33 ingress entry registers in func and up to -52.0 ps in
-shift and capture.
+now hold every pin to 320 ps. The top's sign-off now takes the slices' scan
+inputs as false for setup in function and capture modes, as the flow does,
+with a proof on both final netlists that they reach only scan inputs held by
+scan enable (`make scan-cone-check`).
+
+The top was run on the new outline through its tree and global route on the
+previous slice views: 89.0 ps of skew across the hierarchy at SS, no
+overflow, setup -4.7 ps and hold +4.4 ps at FF on global-route parasitics
+after the repairs, and hold in shift and capture, now repaired in every
+mode, +5.0 ps at FF (run record ECO routing and the slice's hold). It was
+stopped in detailed routing and started again from its scan stage on the
+signed-off slice's views; its routing and sign-off run are to come. Until
+then the top's figures above are those of the old build, which reads
+SIGNOFF OPEN with 22 checks passing: setup +5.3 ps at SS, hold -3.6 ps at FF
+on 33 ingress entry registers in func and up to -52.0 ps in shift and
+capture.
 
 The flow now has a global route stage of its own, whose database holds the
 repairs and the fill, so that detailed routing can be run again alone, and
@@ -104,16 +115,16 @@ and capture. The clock tree across the hierarchy fails (insertion 600.5 ps
 against 595, skew 123.9 ps against 100), and the two-of-eight power reads
 49.29% against 45%.
 
-Open, in `signoff/pending`: the slice's hold at three input port
-registers; the top's hold and flat timing; its routing markers and shorts in
+Open, in `signoff/pending`, all of it at the top or across the hierarchy: the
+top's hold and flat timing; its routing markers and shorts in
 the western spine; the M4.W.3 markers inside the slices' engine queues at
 the top (their cause is found and the grid changed, not yet rebuilt at the
 top); slew pins; the top's drop against its share, a `tool:` row, since
 sign-off's drop check draws each SRAM at its Liberty power, three to four
 times the specification's, and the own drop estimate with the
 specification's powers stands in for it; the clock tree across the
-hierarchy; the two-of-eight power; the ECO round's routing; the top's aspect
-ratio until the top is rebuilt.
+hierarchy; the two-of-eight power; the ECO round's routing at the top; the
+top's aspect ratio until the top is rebuilt.
 
 ## Layout of the repository
 
