@@ -249,7 +249,12 @@ Run names are those of the testbench, and the two Murphi models run under
      - Moderate
      - The tree stage drives the root from a buffer beside the clock pin.
      - The tree stage's clock report at the top
-     - Planned
+     - The top's tree stage at ``57407f3`` puts a BUFx16f port buffer at
+       1.08, 147.28 um beside the clock pin; the tree stage at ``1aee85d`` (on
+       the previous slice views) read the top's registers at 483.9 to 522.6 ps
+       at SS and 572.9 ps across the hierarchy, against 600.5 ps in the old
+       build (run record ECO routing and the slice's hold); not yet read on a
+       routed top
    * - F4
      - Sign-off adds ``power.macro_mw`` to each macro's Liberty power. The
        ``fakeram7_256x32`` Liberty charges about 3.4 mW whenever its clock
@@ -262,7 +267,11 @@ Run names are those of the testbench, and the two Murphi models run under
        only the difference where Liberty is lower. The own drop estimate uses
        the specification's macro powers.
      - Sign-off's ``power`` and ``ir`` checks, and the own drop estimate
-     - Planned
+     - Both configurations take the window 662.2 to 3161.2 ns and no
+       ``macro_mw``, with the reason beside it; the slice's sign-off run at
+       ``57407f3`` reads 49.62 mW and 0.365% of drop over that window
+       (passes); the top's sign-off run on the new build has not run, and
+       its ``ir`` stays a ``tool:`` row on the old build's figures
    * - G1
      - The crossbar's output data registers of each slice and lane now load
        only with ``stage_valid``, through a leaf gate beside the slice. If the

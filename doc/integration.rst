@@ -291,7 +291,17 @@ later than the layout's earliest arrival by up to:
      - 29.0 ps
      - 21.7 ps
 
-The slice's views that the flow writes for the top's own build
+The signed-off slice's views (``make views-slice`` at ``57407f3``, 4
+threads, on the slice rebuilt from its ECO stage, run record ECO routing and
+the slice's hold) agree with its layout to within 0.005 ps at every corner,
+with the same arc counts; without its early view the late clock-to-output
+arc early-derated reads up to 27.5 ps (SS), 18.4 ps (TT) and 14.0 ps (FF)
+after the earliest arrival. Its drop maps read 0.37% on VDD and 0.35% on VSS
+at worst, and its power over the workload's window 49.62 mW. The top's views
+of this revision wait for its rebuild.
+
+The slice's views that the flow wrote for the top's own build before
+``e6084b9``
 (``build/fd_slice/``, ``flow/abstract.tcl``), which the recorded top and its
 sign-off run read, fail this check. Their cell area has no semicolon, and with
 it added, at SS their setup arcs are up to 35.4 ps and their hold arcs up to

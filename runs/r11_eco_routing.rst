@@ -138,6 +138,22 @@ closing help records hold inside a block 4 to 6 ps worse in flat timing than
 alone; the flat timing of ``make signoff`` will show whether that holds here,
 once the top is rebuilt on these views.
 
+Slice hand-off views
+--------------------
+
+``make views-slice VIEWS_THREADS=4`` at ``57407f3`` on that database wrote
+the slice's hand-off views (Integration notes). The model check passes at
+every corner::
+
+    model check fd_slice slow: PASS, every arc of the views within 5 ps of the layout
+    model check fd_slice typical: PASS, every arc of the views within 5 ps of the layout
+    model check fd_slice fast: PASS, every arc of the views within 5 ps of the layout
+    class setup              430 arcs  worst    +0.00 ps at {xbar_data[67]} core_clk rise fall
+    class hold               430 arcs  worst    -0.00 ps at {xbar_data[53]} core_clk rise fall
+    class clock_to_output    690 arcs  worst    +0.00 ps at {eng_data[125]} core_clk rise rise
+    VDD worst drop 2.56 mV (0.37%) at 46.73 85.78 um, mean 0.14 mV
+    VSS worst drop 2.45 mV (0.35%) at 46.73 85.78 um, mean 0.14 mV
+
 Top on the near-square outline
 ------------------------------
 
