@@ -40,7 +40,7 @@ the top is not.
 | Clock, 833 ps at SS | WNS 0 | slice, sign-off run: setup +9.6 ps at SS, hold +1.7 ps at FF, +13.7 ps at TT and +31.5 ps at SS, in every mode; top, sign-off run of the old build: setup +5.3 ps at SS in every mode, hold -3.6 ps at FF in func (33 ingress entry registers) and -52.0 ps at FF in shift and capture (86 APB-to-core synchronizer and scan paths); flat timing of the whole hierarchy: setup -54.2 ps at SS (slice 2's chunk input registers from the top's chunk words), hold -24.8 ps at FF in func and -52.0 ps in shift and capture | slice: `signoff run signoff/fd_slice.toml` at `57407f3`; top: `signoff run signoff/fd_top.toml` at `17b7023`; flat: `make signoff` own checks `flat_MODE_CORNER` |
 | Sign-off of the slice | SIGNOFF PASS | PASS: 28 checks pass, among them slack (setup +9.6 ps at SS, hold +1.7 ps at FF), drc and routing (0 markers), lvs, equiv, rtl, gatesim, coverage, mutants (93.3% killed), electrical, clocks (port skew 32.9 ps of 41.65, clock slew 48.8 ps of 60), ir (0.365% against the slice's 0.4%), power (49.62 mW over the workload's window) and goals (12,520 um2, 1.23 to 1) | `signoff run signoff/fd_slice.toml -j 4 --record` at `57407f3`, run record ECO routing and the slice's hold |
 | Sign-off of the top | SIGNOFF PASS | old build, OPEN: 22 checks pass (equiv, rtl, gatesim, bench, coverage, mutants, crossings, clocks with port skew 23.1 ps of 41.65, sdc, power 307.3 mW among them); open, each miss on the pending list: slack (hold, above), routing (91 markers in the western spine), drc (4 M4.AUX.3 there, 312 M4.W.3 inside the south slices' SRAMs), lvs (15 shorts), electrical (10 slew pins at SS, worst 360.3 ps), ir (2.59% and 2.63% against the top's 1.9% share) and levels (the slice is open) | `signoff run signoff/fd_top.toml --record` at `17b7023`, run record Top rebuilt on the present flow |
-| Skew and insertion delay across the hierarchy | 100 ps and 595 ps | own check on the final netlists of the old builds: registers 455.9 to 579.7 ps at SS, 123.9 ps of skew, insertion 600.5 ps (slice 0's SRAM clock pins); the rebuilt slice's registers read 350.3 to 410.5 ps at SS in its final report (60.2 ps; 91.8 ps before), with no port skew buffer, and its hand-off view gives 311.6 to 430.7 ps of insertion over both edges; the top's tree stage on the rebuilt slice's views, before its repairs, reads the registers of both levels at 488.7 to 573.7 ps at SS (85.0 ps of skew, SRAM clock pins not counted) | `make signoff` own check `clock_tree` at `17b7023`; `make slice` final report and views at `f22c416`; `make top-cts` report at `217bdb6`; run records Near-square top and Chunk words and the slice rebuild |
+| Skew and insertion delay across the hierarchy | 100 ps and 595 ps | own check on the final netlists of the old builds: registers 455.9 to 579.7 ps at SS, 123.9 ps of skew, insertion 600.5 ps (slice 0's SRAM clock pins); the rebuilt slice's registers read 350.3 to 410.5 ps at SS in its final report (60.2 ps; 91.8 ps before), with no port skew buffer, and its hand-off view gives 311.6 to 430.7 ps of insertion over both edges; the top's tree stage on the rebuilt slice's views (`f22c416`), after its repairs, reads the registers of both levels at 483.9 to 572.9 ps at SS (89.0 ps of skew; 44.3 ps at FF; SRAM clock pins not counted) | `make signoff` own check `clock_tree` at `17b7023`; `make slice` final report and views at `f22c416`; `make top` tree stage report at `1aee85d`; run records Near-square top, Chunk words and the slice rebuild, and ECO routing and the slice's hold |
 | Coverage | 90% of lines and branches | top 100% and 99.8%, slice 100% and 100% | `signoff run --only coverage` |
 | Floorplan | slices at most 1.5:1, 53% starting utilization, channels at most 12 um; die at most 13,150 um2 (slice) and 86,500 um2 (top), top at most 1.1:1 | slice 123.984 x 100.98 um (12,520 um2, 1.23 to 1) at 53.0%, routed on it and signed off (PASS); top 279.828 x 294.57 um (82,429 um2, 1.05 to 1), channel 11.76 um, placed on the new slice's views; the routed top and its sign-off run are still on the old 264.06 x 318.33 um outline (1.21 to 1) | floorplan stages of `make slice` and `make top`, run records Near-square top and Chunk words and the slice rebuild |
 | SLVT share | at most 32% of instances | slice 0%, top 14.00%, chip 3.35% (final netlists) | `make signoff` own check `slvt_share` |
