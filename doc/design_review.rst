@@ -227,8 +227,14 @@ Run names are those of the testbench, and the two Murphi models run under
      - At placement of a trial top on the slice's placed views (ideal
        clocks), the worst grant path into those registers read 105.6 ps
        against 113.5 ps on the old floorplan's placed top, which read the
-       routed slice's views. Global route of
-       the full flow is still to come
+       routed slice's views. At the full flow's global route stage
+       (``1aee85d``, tree built, previous slice views), a fresh global route
+       of its database reads the worst of the ``u_xbar.xbar_data`` registers
+       at +64.5 ps at SS (``xbar_data[250]_reg``, from
+       ``stage_select[1][14]_reg``); the worst endpoints there are the
+       crossbar's send registers (``send_head[1][182]_reg``, -19.7 ps) and
+       two clock gate enables (-11.1 ps) (run record ECO routing and the
+       slice's hold). Not yet read on a routed top
    * - F2
      - The grid stage counts bump columns and rows as the integer part of
        side over pitch. At about 292 by 295 um that gives 5 by 5 bumps

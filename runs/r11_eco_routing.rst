@@ -210,3 +210,21 @@ grant path's ``xbar_data`` registers of the design review's row F1. Whether the 
 routes clean on this outline is not known yet: the first pass's 26,650
 markers are about the old outline's 25,803, and the stopped run wrote no
 marker file.
+
+Row F1 of the design review asks for setup at SS into the crossbar output
+registers at the top's global route. A fresh global route of that stage's
+database (``global_route.odb`` of ``1aee85d``, 4 threads, the route stage's
+layer adjustments, global-route parasitics, the slice's views of
+``57407f3`` by then in place) reads::
+
+    f1 slow setup_wns -19.7 setup_tns -56.6 hold_wns 32.8 hold_tns 0.0
+    f1 fast setup_wns 182.9 setup_tns 0.0 hold_wns -0.9 hold_tns -2.4
+    u_xbar.xbar_data[250]_reg/D (SDFHx1_ASAP7_75t_R) 1260.77 1196.25   64.52 (MET)
+    u_xbar.send_head[1][182]_reg/D (SDFHx1_ASAP7_75t_R) 1237.22 1256.93  -19.72 (VIOLATED)
+    _41418_/ENA (ICGx4_ASAP7_75t_SL)     1133.63 1144.73  -11.11 (VIOLATED)
+
+The grant path into ``xbar_data`` keeps +64.5 ps; the worst endpoints are
+the crossbar's send registers and two clock gate enables. A fresh global
+route reads these 15 ps worse than the stage's own estimate after its
+incremental routes (-4.7 ps), as it did on the slice (run record Chunk words
+and the slice rebuild).
