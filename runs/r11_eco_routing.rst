@@ -225,6 +225,6 @@ layer adjustments, global-route parasitics, the slice's views of
 
 The grant path into ``xbar_data`` keeps +64.5 ps; the worst endpoints are
 the crossbar's send registers and two clock gate enables. A fresh global
-route reads these 15 ps worse than the stage's own estimate after its
-incremental routes (-4.7 ps), as it did on the slice (run record Chunk words
-and the slice rebuild).
+route reads setup 15 ps worse than the stage's own estimate after its
+incremental routes (-4.7 ps). On the slice the two estimates had also
+parted, there on hold (run record Chunk words and the slice rebuild).
