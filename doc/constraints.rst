@@ -91,8 +91,24 @@ The crossings between ``apb_clk`` and ``core_clk`` in mode ``func`` are bounded
 by ``set_max_delay 833 -ignore_clock_latency`` in both directions, with
 ``set_false_path -hold``. The crossings are four-phase handshakes whose data is
 held while the request is high, so one core period makes sure that the data has
-settled before the synchronized request is seen. There are no clock groups and
-no other false paths.
+settled before the synchronized request is seen. There are no clock groups.
+
+The top's SDC has one false path more: setup to the slices' scan inputs
+(``u_slice*/scan_in[*]``) in modes ``func`` and ``capture``. Both modes hold
+``scan_en`` at 0. In the slice's final netlist each ``scan_in`` bit reaches,
+through buffers only, nothing but the SI pin of its chain's first scan flop,
+whose SE pin the slice's ``scan_en`` drives through buffers; in the top's
+final netlist each slice's ``scan_en`` is the top's, through buffers. So no
+register can take a scan input in those modes. ``make scan-cone-check``
+(``tests/scan/scan_in_cone.py``, part of ``make scan-check`` and so of ``make
+signoff``) proves both on the final netlists, and ``make scan-rejects`` shows
+it failing on a slice whose scan input also reaches a D pin and on a top
+whose slice enable comes from a gate (``tests/cases/scan_in_cone_bad.v``).
+Setup to those pins is timed in mode ``shift``; hold stays timed in every
+mode. The slices' pins are endpoints where a slice is a hardened block and
+lie inside paths where its netlist is linked in, so the SDC takes
+``-through`` for hierarchical pins and ``-to`` otherwise. The flow
+false-paths the same setup for its repairs (``flow/backend.tcl``).
 
 Timing models
 -------------
