@@ -96,9 +96,10 @@ settled before the synchronized request is seen. There are no clock groups.
 The top's SDC has one false path more: setup to the slices' scan inputs
 (``u_slice*/scan_in[*]``) in modes ``func`` and ``capture``. Both modes hold
 ``scan_en`` at 0. In the slice's final netlist each ``scan_in`` bit reaches,
-through buffers only, nothing but the SI pin of its chain's first scan flop,
-whose SE pin the slice's ``scan_en`` drives through buffers; in the top's
-final netlist each slice's ``scan_en`` is the top's, through buffers. So no
+through buffers and inverters only, nothing but the SI pin of its chain's
+first scan flop, whose SE pin the slice's ``scan_en`` drives through buffers
+and an even number of inverters; in the top's final netlist each slice's
+``scan_en`` is driven from the top's the same way. So no
 register can take a scan input in those modes. ``make scan-cone-check``
 (``tests/scan/scan_in_cone.py``, part of ``make scan-check`` and so of ``make
 signoff``) proves both on the final netlists, and ``make scan-rejects`` shows
