@@ -228,3 +228,16 @@ the crossbar's send registers and two clock gate enables. A fresh global
 route reads setup 15 ps worse than the stage's own estimate after its
 incremental routes (-4.7 ps). On the slice the two estimates had also
 parted, there on hold (run record Chunk words and the slice rebuild).
+
+The rebuild on the signed-off slice's views (``make top THREADS=10`` at
+``57407f3``) finished its tree stage in 48 minutes::
+
+    cts slow setup_wns -6.0 setup_tns -6.0 hold_wns 25.8 hold_tns 0.0
+    cts fast setup_wns 158.9 setup_tns 0.0 hold_wns -0.1 hold_tns -0.1
+    cts slow registers 6814 insertion_max 540.8 insertion_min 482.2 skew 58.6 mean 499.1
+    cts slow hierarchy insertion_max 572.7 insertion_min 482.2 skew 90.5
+    cts fast hierarchy insertion_max 368.7 insertion_min 320.9 skew 47.7
+
+Across the hierarchy the skew is 90.5 ps and the insertion 572.7 ps at SS,
+within 100 ps and 595 ps; the top's own registers spread over 58.6 ps
+against 38.7 ps in the run on the previous views.
