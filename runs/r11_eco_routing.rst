@@ -230,7 +230,7 @@ incremental routes (-4.7 ps). On the slice the two estimates had also
 parted, there on hold (run record Chunk words and the slice rebuild).
 
 The rebuild on the signed-off slice's views (``make top THREADS=10`` at
-``57407f3``) finished its tree stage in 48 minutes::
+``57407f3``) finished its tree stage in 53 minutes::
 
     cts slow setup_wns -6.0 setup_tns -6.0 hold_wns 25.8 hold_tns 0.0
     cts fast setup_wns 158.9 setup_tns 0.0 hold_wns -0.1 hold_tns -0.1
