@@ -241,3 +241,11 @@ The rebuild on the signed-off slice's views (``make top THREADS=10`` at
 Across the hierarchy the skew is 90.5 ps and the insertion 572.7 ps at SS,
 within 100 ps and 595 ps; the top's own registers spread over 58.6 ps
 against 38.7 ps in the run on the previous views.
+
+Its global route stage had no result before the end of the session. Its log
+reads setup -36.3 ps and hold -15.2 ps at FF after the global route, then,
+after the slew repair (407 buffers on 223 nets), -49.9 ps before setup repair
+and -28.0 ps after it, "unable to repair all setup violations", worst on
+``u_xbar.credit_count[3][2]_reg`` (-4.7 ps after every repair in the run on
+the previous views, whose setup repair started from -34.8 ps). The crossbar's
+credit counters are the first thing to read in the next run.

@@ -93,7 +93,11 @@ overflow, setup -4.7 ps and hold +4.4 ps at FF on global-route parasitics
 after the repairs, and hold in shift and capture, now repaired in every
 mode, +5.0 ps at FF (run record ECO routing and the slice's hold). It was
 stopped in detailed routing and started again from its scan stage on the
-signed-off slice's views; its routing and sign-off run are to come. Until
+signed-off slice's views: its tree stage there reads 90.5 ps of skew and
+572.7 ps of insertion across the hierarchy at SS, and its global route stage,
+cut off by the end of the session, had setup at -28.0 ps after its first
+setup repair, on the crossbar's credit counters. Its routing and sign-off run
+are to come. Until
 then the top's figures above are those of the old build, which reads
 SIGNOFF OPEN with 22 checks passing: setup +5.3 ps at SS, hold -3.6 ps at FF
 on 33 ingress entry registers in func and up to -52.0 ps in shift and
