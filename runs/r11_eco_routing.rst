@@ -246,6 +246,6 @@ Its global route stage had no result before the end of the session. Its log
 reads setup -36.3 ps and hold -15.2 ps at FF after the global route, then,
 after the slew repair (407 buffers on 223 nets), -49.9 ps before setup repair
 and -28.0 ps after it, "unable to repair all setup violations", worst on
-``u_xbar.credit_count[3][2]_reg`` (-4.7 ps after every repair in the run on
-the previous views, whose setup repair started from -34.8 ps). The crossbar's
+``u_xbar.credit_count[3][2]_reg``. The run on the previous views started its
+setup repair from -34.8 ps and ended all its repairs at -4.7 ps worst. The crossbar's
 credit counters are the first thing to read in the next run.
