@@ -87,7 +87,8 @@ ASAP7 := $(FLOW_HOME)/platforms/asap7
 CELL_LEFS := $(ASAP7)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(ASAP7)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 CELL_GDS := $(foreach vt,R L SL,$(ASAP7)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
-# backend LEVEL, macro LEFs, extra GDS, stage ahead of detailed routing
+# backend LEVEL, macro LEFs, extra GDS, stage ahead of detailed routing, stage ahead
+# of global routing
 define backend
 $(BUILD)/$(1)/stitch.stamp: $(BUILD)/$(1)/place.odb flow/scan_stitch.tcl constraints/$(1).sdc $$($(1)_SETTINGS) FORCE
 	$$(stamp)
@@ -100,11 +101,11 @@ $(BUILD)/$(1)/cts.odb: $(BUILD)/$(1)/cts.stamp
 	$$(call run_tool,$(1),cts,env $$($(1)_ENV) IN_DB=$(BUILD)/$(1)/stitch.odb $$($(1)_OPENROAD) flow/cts.tcl)
 	@cat $(BUILD)/$(1)/cts_slack.txt $(BUILD)/$(1)/cts_clock.txt | grep -v macro
 
-$(BUILD)/$(1)/global_route.stamp: $(BUILD)/$(1)/cts.odb flow/global_route.tcl flow/route_modes.tcl $(BACKEND) \
+$(BUILD)/$(1)/global_route.stamp: $(BUILD)/$(1)/$(5).odb flow/global_route.tcl flow/route_modes.tcl $(BACKEND) \
   constraints/$(1).sdc $$($(1)_SETTINGS) FORCE
 	$$(stamp)
 $(BUILD)/$(1)/global_route.odb: $(BUILD)/$(1)/global_route.stamp
-	$$(call run_tool,$(1),global_route,env $$($(1)_ENV) IN_DB=$(BUILD)/$(1)/cts.odb $$($(1)_OPENROAD) flow/global_route.tcl)
+	$$(call run_tool,$(1),global_route,env $$($(1)_ENV) IN_DB=$(BUILD)/$(1)/$(5).odb $$($(1)_OPENROAD) flow/global_route.tcl)
 	@cat $(BUILD)/$(1)/route_global_slack.txt $(BUILD)/$(1)/route_repaired_slack.txt
 
 $(BUILD)/$(1)/route.stamp: $(BUILD)/$(1)/$(4).odb flow/route.tcl $(BACKEND) $$($(1)_SETTINGS) FORCE
@@ -134,9 +135,20 @@ $(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/final.def flow/gds.py $(CELL_GDS) $(3)
 	@grep "^gds:" $(BUILD)/$(1)/gds.log
 endef
 
-$(eval $(call backend,fd_slice,$(ASAP7)/lef/fakeram7_256x32.lef $(ASAP7)/lef/fakeregfile_64x64.lef,,global_route))
+$(eval $(call backend,fd_slice,$(ASAP7)/lef/fakeram7_256x32.lef $(ASAP7)/lef/fakeregfile_64x64.lef,,global_route,cts))
 $(eval $(call backend,fd_top,$(ASAP7)/lef/fakeregfile_64x64.lef $(ASAP7)/lef/fakeregfile_128x64.lef \
-  $(BUILD)/fd_slice/fd_slice.lef,$(BUILD)/fd_slice/final.gds,skew))
+  $(BUILD)/fd_slice/fd_slice.lef,$(BUILD)/fd_slice/final.gds,skew,tree_edit))
+
+# The top's clock tree is edited after the tree stage (flow/tree_edit.tcl):
+# the spine gate's register branch through a copy of the gate on the trunk,
+# and far clock gates fed from beside them.
+$(BUILD)/fd_top/tree_edit.stamp: $(BUILD)/fd_top/cts.odb flow/tree_edit.tcl $(BACKEND) \
+  constraints/fd_top.sdc $(fd_top_SETTINGS) FORCE
+	$(stamp)
+$(BUILD)/fd_top/tree_edit.odb: $(BUILD)/fd_top/tree_edit.stamp
+	$(call run_tool,fd_top,tree_edit,env $(fd_top_ENV) IN_DB=$(BUILD)/fd_top/cts.odb $(fd_top_OPENROAD) flow/tree_edit.tcl)
+	@grep "^tree_edit:" $(BUILD)/fd_top/tree_edit.log
+	@cat $(BUILD)/fd_top/tree_edit_slack.txt
 
 # The top's registers that fail setup on an early clock are moved behind one
 # more tree buffer after global routing (flow/skew.tcl).
@@ -192,6 +204,7 @@ top-place: $(BUILD)/fd_top/place.odb $(BUILD)/fd_top/place.png
 top-stitch: $(BUILD)/fd_top/stitch.odb
 top-cts: $(BUILD)/fd_top/cts.odb
 top-global_route: $(BUILD)/fd_top/global_route.odb
+top-tree_edit: $(BUILD)/fd_top/tree_edit.odb
 top-skew: $(BUILD)/fd_top/skew.odb
 top-route: $(BUILD)/fd_top/route.odb
 top-eco: $(BUILD)/fd_top/eco.odb
@@ -200,7 +213,7 @@ slice: slice-final slice-abstract
 top: top-final
 ci-slice: slice-global
 
-.PHONY: $(foreach stage,$(STAGES),slice-$(stage) top-$(stage)) slice-abstract top-skew
+.PHONY: $(foreach stage,$(STAGES),slice-$(stage) top-$(stage)) slice-abstract top-tree_edit top-skew
 
 check:
 	bash tests/check.sh

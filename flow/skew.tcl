@@ -41,6 +41,41 @@ proc skew_launch_slack {inst_name} {
   return [get_property $path slack]
 }
 
+# Registers on port paths stay where they are: sign-off holds their clock
+# within 5% of the period of the registers' mean arrival, and a trim buffer
+# took an ingress ready register to 52.8 ps from it (run record Useful skew
+# and the routed top, Sign-off). A move also stays under the latest register
+# or SRAM clock arrival of both levels at SS and FF, so that the skew across
+# the hierarchy does not grow.
+set port_registers {}
+foreach inst [concat \
+  [all_fanout -from [all_inputs -no_clocks] -endpoints_only -only_cells] \
+  [all_fanin -to [all_outputs] -startpoints_only -only_cells]] {
+  dict set port_registers [get_full_name $inst] 1
+}
+report_clock_tree skew_start $out/skew_start_clock.txt
+set file [open $out/skew_start_clock.txt]
+set text [read $file]
+close $file
+set hierarchy_high {}
+foreach corner {slow fast} {
+  if {![regexp -line "^skew_start $corner hierarchy insertion_max (\\S+)" $text -> high]} {
+    fail "skew: no hierarchy insertion at $corner in $out/skew_start_clock.txt"
+  }
+  dict set hierarchy_high $corner $high
+}
+puts "skew: [dict size $port_registers] registers on port paths kept; latest clock [dict get $hierarchy_high slow] ps at SS, [dict get $hierarchy_high fast] ps at FF"
+# latest core_clk arrival at a clock pin by corner, in ps
+proc skew_clock_arrival {pin_name corner} {
+  set arrival [::clock_arrival::at_vertex [lindex [[get_pins $pin_name] vertices] 0] rise]
+  if {![dict exists $arrival core_clk $corner]} {
+    return 1e6
+  }
+  return [expr {[dict get $arrival core_clk $corner] * 1e12}]
+}
+# trim buffer delay at FF at a light load, in ps
+set skew_fast_step 13
+
 # Each round delays the failing registers that have room for one buffer: 22
 # ps at SS, the trim buffer's delay at a light load, in the paths that they
 # launch, and 13 ps at FF in their own hold.
@@ -63,6 +98,19 @@ for {set round 0} {$round < 3} {incr round} {
     set master [get_property $inst ref_name]
     if {![regexp {^(SDF|DFF)} $master] || [get_pins -quiet $inst_name/CLK] eq ""} {
       puts $skew_log [format "round %d %s %.1f ps: not a register" $round $pin_name $slack]
+      incr skipped
+      continue
+    }
+    if {[dict exists $port_registers $inst_name]} {
+      puts $skew_log [format "round %d %s %.1f ps: on a port path, kept" $round $pin_name $slack]
+      incr skipped
+      continue
+    }
+    set late_slow [expr {[skew_clock_arrival $inst_name/CLK slow] + $skew_step}]
+    set late_fast [expr {[skew_clock_arrival $inst_name/CLK fast] + $skew_fast_step}]
+    if {$late_slow > [dict get $hierarchy_high slow] || $late_fast > [dict get $hierarchy_high fast]} {
+      puts $skew_log [format "round %d %s %.1f ps: clock would reach %.1f ps at SS, %.1f ps at FF, kept" $round \
+        $pin_name $slack $late_slow $late_fast]
       incr skipped
       continue
     }
