@@ -45,6 +45,9 @@ file renamed over the old one leaves a running stage reading the old.
    * - cts
      - ``cts.tcl``
      - see below
+   * - tree_edit (top only)
+     - ``tree_edit.tcl``
+     - two edits of the built tree ahead of global routing (see below)
    * - global_route
      - ``global_route.tcl``
      - see below; saves the repaired, filled database before detailed routing
@@ -103,6 +106,33 @@ more buffer (never on a hardened block's pin), hold, and setup again. A
 hardened block's scan inputs are false paths for setup in function mode,
 since they lead only to its chains' scan inputs.
 
+Tree edit stage (top)
+---------------------
+
+On the top's tree the spine gate, which clocks about 4,000 registers, sits
+about 45 um east of the leaf buffer that feeds it, and its own register
+branch (the crossbar's grant, credit and stage registers among them) hangs
+below a chain of 12 delay buffers. The ingress registers and those crossbar
+registers then share no clock beyond the root buffer, and the 5% derate
+falls on about 400 ps of tree on each side of the ingress-to-crossbar loop
+(run record Useful skew and the routed top, Where the tree parts). The stage
+makes two edits through the timer's own commands, then legalizes:
+
+- the branch's first buffer is fed through a copy of the spine gate (same
+  enable and test enable) placed beside it and clocked from the first-level
+  trunk net nearest to it; the delay chain is removed. The stage fails if the
+  spine gate has no single delay chain of at least four buffers;
+- a first-level clock gate whose clock driver lies more than 40 um away is
+  fed through one trim buffer beside it, from the ungated tree net within
+  25 um whose arrival plus the buffer's 22 ps at SS comes within 10 ps of
+  the gate's old arrival; a gate with no such net is kept and logged.
+
+The edits are written to ``tree_edit.txt`` with the loop's slack before and
+after. On the tree stage's database of ``a6f6c45`` the loop went from -11.7 to
++19.3 ps at SS on placement parasitics, two far gates were fed anew, and skew
+over both levels read 88.7 ps at SS (85.0 before). Hold at FF fell to -14.7
+ps on scan inputs, which the global route stage's hold repair takes.
+
 Global route and route stages
 -----------------------------
 
@@ -141,7 +171,22 @@ buffer (``BUFx4``) on its own clock net. A register is moved only where the
 paths that it launches keep 22 ps above the setup margin at SS and its data
 and scan inputs keep 13 ps above the hold margin at FF, the buffer's delay at
 a light load at each corner. Three rounds at most are made, and the moves
-are written to ``skew_moves.txt``. Setup and hold are then repaired in
+are written to ``skew_moves.txt``. A register on a port path is never
+moved, since sign-off holds those within 5% of the period of the mean (a
+moved ingress ready register read 52.8 ps from it), nor one whose clock
+would then arrive after the latest register or SRAM clock of both levels at
+SS or FF, so that the hierarchy's skew does not grow.
+
+Before the moves, the stage splits long leaf clock nets. The global router
+keeps a clock net on the clock layers only where no register is on it, so a
+leaf net that spans far is routed on the signal layers: the control's
+register branch of about 70 um ran on M2 and M3 on the routed top and read
+83.4 ps of clock slew at TT against 60 ps. A clock net driven by a buffer
+whose register clock pins read more than 90 ps at SS on the fresh global
+route has its registers grouped, 25 um at most from the group's farthest
+register, each group behind a trim buffer at its centre. The net keeps only
+buffers and the tree's dummy loads, and the groups are written to
+``skew_clock_split.txt``. Setup and hold are then repaired in
 function mode, the layout legalized and routed incrementally, setup repaired
 and legalized once more, and the fill put back. The test modes are not loaded, since they clock these registers
 from the same tree and the hold at their scan inputs is timed in function

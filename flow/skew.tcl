@@ -20,6 +20,102 @@ global_route -congestion_iterations 50 -congestion_report_file $out/skew_congest
 estimate_parasitics -global_routing
 report_corners skew_start $out/skew_start_slack.txt
 
+# The global router keeps a clock net on the clock layers only where it has
+# no register on it. A leaf net that spans far is routed on the signal
+# layers: on the routed top, the control's register branch of about 70 um
+# ran on M2 and M3 and read 83.4 ps of clock slew at TT against 60 ps. Such a
+# net's registers are split into groups of 25 um, each behind a buffer at its
+# centre, so that the long wire is left with buffers and the tree's dummy
+# loads alone and goes to the clock layers. A net is split where a register
+# clock pin reads more than 90 ps of slew at SS on the fresh global route: in
+# a trial of this stage on the routed top's global route database, that net
+# read 135.5 ps there, and the next, which passes at sign-off, 76.6 ps.
+set clock_split_slew 90
+set clock_split_reach 25
+set dbu [[block] getDbUnitsPerMicron]
+proc skew_register_pin {iterm} {
+  set master [[$iterm getInst] getMaster]
+  return [expr {[regexp {^(SDF|DFF)} [$master getName]] && [[$iterm getMTerm] getName] eq "CLK"}]
+}
+set splits {}
+foreach net [[block] getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    continue
+  }
+  set loads {}
+  set worst 0
+  foreach it [$net getITerms] {
+    if {![$it isInputSignal]} {
+      continue
+    }
+    if {[skew_register_pin $it]} {
+      lappend loads $it
+      set pin [get_pins [string map {"\\" ""} [[$it getInst] getName]]/CLK]
+      set worst [expr {max($worst, [get_property $pin slew_max])}]
+    }
+  }
+  if {$worst > $clock_split_slew} {
+    dict set splits [$net getName] [list $worst $loads]
+  }
+}
+global_route -start_incremental
+set split_index 0
+set split_log [open $out/skew_clock_split.txt w]
+dict for {net_name entry} $splits {
+  lassign $entry worst loads
+  lassign [[[[block] findNet $net_name] getFirstOutput] getInst] driver
+  lassign [$driver getLocation] dx dy
+  # groups: the load farthest from the driver and every load within reach
+  # of it, until none is left
+  set groups 0
+  while {[llength $loads]} {
+    set far {}
+    set far_distance -1
+    foreach it $loads {
+      lassign [[$it getInst] getLocation] x y
+      set d [expr {abs($x - $dx) + abs($y - $dy)}]
+      if {$d > $far_distance} {
+        set far $it
+        set far_distance $d
+      }
+    }
+    lassign [[$far getInst] getLocation] fx fy
+    set group {}
+    set rest {}
+    set sx 0
+    set sy 0
+    foreach it $loads {
+      lassign [[$it getInst] getLocation] x y
+      if {abs($x - $fx) + abs($y - $fy) <= $clock_split_reach * $dbu} {
+        lappend group [get_pins [string map {"\\" ""} [[$it getInst] getName]]/[[$it getMTerm] getName]]
+        set sx [expr {$sx + $x}]
+        set sy [expr {$sy + $y}]
+      } else {
+        lappend rest $it
+      }
+    }
+    set loads $rest
+    set cx [expr {$sx / double([llength $group]) / $dbu}]
+    set cy [expr {$sy / double([llength $group]) / $dbu}]
+    insert_buffer -buffer_cell $clock_trim_buffer -net $net_name -load_pins $group -location [list $cx $cy] \
+      -buffer_name clock_split_$split_index -net_name clock_split_$split_index
+    puts $split_log [format "%s: %.1f ps at SS, %d loads behind clock_split_%d at (%.1f, %.1f) um" $net_name $worst \
+      [llength $group] $split_index $cx $cy]
+    incr split_index
+    incr groups
+  }
+}
+close $split_log
+puts "skew: [dict size $splits] clock nets over $clock_split_slew ps split behind $split_index buffers"
+detailed_placement
+global_route -end_incremental -congestion_report_file $out/skew_congestion_split.rpt
+estimate_parasitics -global_routing
+report_corners skew_split $out/skew_split_slack.txt
+
 # worst hold slack at FF at a register's data and scan inputs, in ps
 proc skew_hold_slack {inst_name} {
   set worst 1e6
@@ -48,10 +144,19 @@ proc skew_launch_slack {inst_name} {
 # or SRAM clock arrival of both levels at SS and FF, so that the skew across
 # the hierarchy does not grow.
 set port_registers {}
-foreach inst [concat \
-  [all_fanout -from [all_inputs -no_clocks] -endpoints_only -only_cells] \
-  [all_fanin -to [all_outputs] -startpoints_only -only_cells]] {
-  dict set port_registers [get_full_name $inst] 1
+foreach path [find_timing_paths -path_delay max -from [all_inputs -no_clocks] -group_path_count 1000000 \
+  -endpoint_path_count 1] {
+  set cell [get_cells -quiet -of_objects [get_property $path endpoint]]
+  if {$cell ne ""} {
+    dict set port_registers [get_full_name $cell] 1
+  }
+}
+foreach path [find_timing_paths -path_delay max -to [all_outputs] -group_path_count 1000000 \
+  -endpoint_path_count 1000 -unique_paths_to_endpoint] {
+  set cell [get_cells -quiet -of_objects [get_property $path startpoint]]
+  if {$cell ne ""} {
+    dict set port_registers [get_full_name $cell] 1
+  }
 }
 report_clock_tree skew_start $out/skew_start_clock.txt
 set file [open $out/skew_start_clock.txt]
