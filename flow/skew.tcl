@@ -253,6 +253,14 @@ puts "skew: $skew_index buffers inserted"
 # Setup and hold are repaired again in function mode, and setup once more
 # after legalization, which took a trial of this stage from +5.2 to -6.0 ps
 # at SS.
+#
+# Slew is repaired first with the global route stage's margin: on that
+# stage's database of the routed top, the fresh route read 53 nets over it
+# (worst 285 ps at SS at the crossbar send registers' SE pins, which came out
+# at 336 to 349 ps on the extracted wires), left by the repairs and the
+# legalization that followed that stage's own slew repair. A trial of this
+# repair there put 80 buffers on the 53 nets, leaving one pin over 200 ps.
+repair_design -slew_margin $route_slew_margin -cap_margin 10
 repair_timing -setup -setup_margin $setup_margin -sequence "unbuffer,sizeup,swap,buffer,vt_swap"
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 40
 for {set pass 0} {$pass < 2} {incr pass} {
