@@ -139,26 +139,23 @@ $(eval $(call backend,fd_slice,$(ASAP7)/lef/fakeram7_256x32.lef $(ASAP7)/lef/fak
 $(eval $(call backend,fd_top,$(ASAP7)/lef/fakeregfile_64x64.lef $(ASAP7)/lef/fakeregfile_128x64.lef \
   $(BUILD)/fd_slice/fd_slice.lef,$(BUILD)/fd_slice/final.gds,skew,tree_edit))
 
-# The top's clock tree is edited after the tree stage (flow/tree_edit.tcl):
-# the spine gate's register branch through a copy of the gate on the trunk,
-# and far clock gates fed from beside them.
-$(BUILD)/fd_top/tree_edit.stamp: $(BUILD)/fd_top/cts.odb flow/tree_edit.tcl $(BACKEND) \
+# Top-only stages: STAGE, the stage it reads, its slack report. The top's
+# clock tree is edited after the tree stage (flow/tree_edit.tcl: the spine
+# gate's register branch through a copy of the gate on the trunk, and far
+# clock gates fed from beside them), and the registers that fail setup on an
+# early clock are moved behind one more tree buffer after global routing
+# (flow/skew.tcl).
+define top_stage
+$(BUILD)/fd_top/$(1).stamp: $(BUILD)/fd_top/$(2).odb flow/$(1).tcl $(BACKEND) \
   constraints/fd_top.sdc $(fd_top_SETTINGS) FORCE
-	$(stamp)
-$(BUILD)/fd_top/tree_edit.odb: $(BUILD)/fd_top/tree_edit.stamp
-	$(call run_tool,fd_top,tree_edit,env $(fd_top_ENV) IN_DB=$(BUILD)/fd_top/cts.odb $(fd_top_OPENROAD) flow/tree_edit.tcl)
-	@grep "^tree_edit:" $(BUILD)/fd_top/tree_edit.log
-	@cat $(BUILD)/fd_top/tree_edit_slack.txt
-
-# The top's registers that fail setup on an early clock are moved behind one
-# more tree buffer after global routing (flow/skew.tcl).
-$(BUILD)/fd_top/skew.stamp: $(BUILD)/fd_top/global_route.odb flow/skew.tcl $(BACKEND) \
-  constraints/fd_top.sdc $(fd_top_SETTINGS) FORCE
-	$(stamp)
-$(BUILD)/fd_top/skew.odb: $(BUILD)/fd_top/skew.stamp
-	$(call run_tool,fd_top,skew,env $(fd_top_ENV) IN_DB=$(BUILD)/fd_top/global_route.odb $(fd_top_OPENROAD) flow/skew.tcl)
-	@grep "^skew:" $(BUILD)/fd_top/skew.log
-	@cat $(BUILD)/fd_top/skew_repaired_slack.txt
+	$$(stamp)
+$(BUILD)/fd_top/$(1).odb: $(BUILD)/fd_top/$(1).stamp
+	$$(call run_tool,fd_top,$(1),env $$(fd_top_ENV) IN_DB=$(BUILD)/fd_top/$(2).odb $$(fd_top_OPENROAD) flow/$(1).tcl)
+	@grep "^$(1):" $(BUILD)/fd_top/$(1).log
+	@cat $(BUILD)/fd_top/$(3)
+endef
+$(eval $(call top_stage,tree_edit,cts,tree_edit_slack.txt))
+$(eval $(call top_stage,skew,global_route,skew_repaired_slack.txt))
 
 # Slice views for the top, from the routed slice: the abstract, then a timing
 # view a corner, each in a session of its own. The timing views are those of
