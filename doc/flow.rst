@@ -186,7 +186,11 @@ whose register clock pins read more than 90 ps at SS on the fresh global
 route has its registers grouped, 25 um at most from the group's farthest
 register, each group behind a trim buffer at its centre. The net keeps only
 buffers and the tree's dummy loads, and the groups are written to
-``skew_clock_split.txt``. Setup and hold are then repaired in
+``skew_clock_split.txt``. Slew is then repaired once more with the global
+route stage's margin, since the repairs and legalization after that stage's
+own slew repair had left 53 nets over it on the last top (its crossbar send
+registers' ``SE`` pins came out at 336 to 349 ps on the extracted wires).
+Setup and hold are then repaired in
 function mode, the layout legalized and routed incrementally, setup repaired
 and legalized once more, and the fill put back. The test modes are not loaded, since they clock these registers
 from the same tree and the hold at their scan inputs is timed in function

@@ -213,3 +213,129 @@ Detailed routing
 All 119 markers lie in the western spine, x 0 to 80 um and y 100 to 180 um
 (38 end-of-line keep-outs, 37 metal spacings, 29 shorts, 15 cut and
 end-of-line spacings), as the last top's 85 did.
+
+ECO and final stages
+--------------------
+
+On the extracted routing, before any change, setup read -30.4 ps at SS
+(the global-route estimate had +4.0 ps) and hold -19.7 ps at FF. The ECO
+stage (27.5 minutes, 1,652 s):
+
+.. code-block:: text
+
+   eco: 40 cells swapped to a faster flavour for setup, 0 undone for hold; worst setup 5.2 ps at SS
+   eco: 0 cells swapped to a slower flavour for hold, 0 undone for setup; worst hold -19.7 ps at FF
+   eco: 0 drivers swapped to a faster flavour for slew, 0 undone for hold; 0 pins over their slew limit
+   eco: 78 hold endpoints to mend, 0 left (ports or no setup slack)
+   eco: 101 hold buffers
+   eco slow setup_wns 5.0 setup_tns 0.0 hold_wns 28.8 hold_tns 0.0
+   eco fast setup_wns 179.4 setup_tns 0.0 hold_wns -0.3 hold_tns -0.4
+   eco: 0 setup and 2 hold endpoints open
+
+No pin is over its slew limit on the extracted wires (7 at SS on the last
+top). The buffer round's routing went 200, 117, 114, 56 and 13 markers in
+five passes. The 13 left are 7 shorts, 5 metal spacings and one
+end-of-line keep-out; 11 of them lie at the west edge (x 4.0 to 4.4 um, y
+119.6 to 132.0 um and 170.2 um), one at (41.9, 146.4) um.
+
+The final stage (284 s) reads setup +5.0 ps at SS and hold -0.3 ps at FF,
+and its own clock report 545.7 ps of latest register insertion at SS, 83.1
+ps of skew over the top's registers and 102.0 ps over both levels' registers
+and SRAM pins (564.6 to 462.6 ps).
+
+Sign-off
+--------
+
+``signoff run signoff/fd_top.toml -j 12 --record`` at ``44c0ed7`` (30
+minutes):
+
+.. code-block:: text
+
+   SIGNOFF FAIL fd_top (not signed off): 22 passed; failed: clocks, electrical;
+     open: routing, ir, drc, lvs, slack
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Last top (``ac39783``)
+     - This top (``44c0ed7``)
+   * - setup at SS
+     - -11.6 ps, 5 endpoints (the loop)
+     - +6.5 ps, every mode
+   * - hold at FF
+     - 0.0 ps in func; -0.08 ps in shift and capture (one input)
+     - -0.3 ps on 2 endpoints in func, 3 in shift and capture:
+       ``u_xbar.send_second[1][160]_reg/QN`` to
+       ``u_ingress.g_port[6].u_port.entry[0][35]_reg/SI``
+   * - electrical
+     - 7 slew pins at SS (8 at FF), worst 349.0 ps
+     - none; fails only on its pending row, with nothing under it
+   * - clock slew at TT
+     - 83.4 ps at 11 pins
+     - passes; fails only on its pending row
+   * - port skew at SS
+     - 52.8 ps, 4 of 2,177 (two moved ready registers)
+     - 46.1 ps, 32 of 2,177 (42.0 ps at TT, 3 over), worst
+       ``u_ingress.g_port[1].u_port.entry[3][46]_reg`` at 538.4 ps against
+       the mean 492.3 ps
+   * - routing
+     - 9 markers, 6 shorts
+     - 13 markers, 6 shorts, 12 of them at the west edge (x 4.0 to 4.5 um)
+   * - drc
+     - 2 M4.AUX.3
+     - 4 M4.AUX.3 at (4.03 to 4.13, 124.75 to 126.36) um
+   * - lvs
+     - 3 shorts
+     - 3 shorts (net17775 to upd_data[309], VDD to VSS to net12375 to
+       net15971, net21299 to net21302)
+   * - ir (``tool:`` row)
+     - 2.05% on VDD
+     - 2.05% on VDD, at chunk queue 3's register file
+   * - power
+     - 259.7 mW
+     - 259.5 mW
+
+The two failures are pending rows that nothing fails under any more (clock
+slew and electrical slew); they are removed. The two hold endpoints are the
+ECO stage's: its buffer round counts each buffer's delay from an estimate,
+and left them at -0.3 ps. The port skew's cause has not been read: the skew
+stage moved no port register, the registers' mean fell by 2.9 ps, and the
+ingress entry registers of port 1 arrive about 5 ps later than the last
+top's. The routing markers moved from the spine's middle (x 52 to 64 um) to
+the west edge beside the update pins and the rails.
+
+With the two rows removed, ``signoff run signoff/fd_top.toml --only
+clocks,electrical --out build/signoff/fd_top_pending -j 4`` on the same
+database reads electrical PASS (19 of 19) and clocks OPEN, 16 of 18 items
+passing, port skew at SS and TT being the open ones.
+
+Own checks
+----------
+
+``make signoff SIGNOFF_RUN=0 SIGNOFF_JOBS=4`` at ``44c0ed7`` on the final
+netlists of this top and the signed-off slice:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - flat timing, setup at SS
+     - +6.5 ps in func, shift and capture
+   * - flat timing, hold at FF
+     - -1.5 ps in every mode: ``u_slice0/u_router.split_data[57]_reg`` to
+       ``u_split.arrival_data[0][43]_reg`` (-1.50 ps) and ``[0][15]``
+       (-1.44 ps), then the top's scan inputs (-0.32 and -0.06 ps), and in
+       shift and capture ``u_control.u_snapshot_sink.u_req_sync.stage1_reg``
+       (-0.23 ps); at SS +28.8 ps in func and +20.4 ps in shift and capture
+   * - clock tree across the hierarchy
+     - pass: 462.6 to 545.7 ps at SS over registers and SRAM pins of both
+       levels, 83.1 ps of skew, port registers within 25.5 ps of their mean
+       (3,225 of them)
+   * - scan shift
+     - pass: 8 chains of 755 to 756 flops in the slice, 8 chains of 3,887 to
+       3,891 flops through the four slices at the top (31,107 scan flops,
+       3,943 cycles, 923 s of simulation)
+   * - X check, SLVT share, utilization
+     - pass (top 71.5%)

@@ -12,8 +12,9 @@ spine and four copies of the hardened partition `fd_slice`, 53 SRAMs in all.
 ![routed top](doc/images/fd_top_routed.png)
 
 The routed top, M3 to M7, with the four slices and the spine between them
-(`make top THREADS=14` at `ffb7c6d` through the ECO and final stages, run
-record Useful skew and the routed top), on the near-square outline. The
+(`make top THREADS=12` at `e24e46a` from the tree edit stage through the ECO
+and final stages, run record Tree edit and the top's clock classes), on the
+near-square outline. The
 white areas are the SRAMs, whose cells have no layout. The routed slice
 alone is `doc/images/fd_slice_routed.png`.
 
@@ -26,15 +27,15 @@ with the hold buffer round, final stage and views at `4c5589c` (`make slice
 THREADS=5`), signed off at `57407f3` (`signoff run signoff/fd_slice.toml
 --record`, run record ECO routing and the slice's hold). The top's routed
 figures and its sign-off run are from its rebuild on the near-square outline
-and the signed-off slice's views: `make top` through global route at
-`d5a0460` (10 threads) and through the skew, route, ECO and final stages at
-`ffb7c6d` (14 threads), signed off as OPEN at `ac39783` (`signoff run
-signoff/fd_top.toml --record`, run record Useful skew and the routed top).
-The own checks of `make signoff SIGNOFF_RUN=0` on the rebuilt top give the
-flat timing, clock tree and scan figures; the power, gating and drop
-figures are still the old builds' (`make top THREADS=14` at `17b7023` on
-the slice of `e8f10c9`, run record Top rebuilt on the present flow). Figures that rest on the typical-only SRAM views are estimates. The
-slice is signed off; the top is not.
+and the signed-off slice's views: scan to tree stage at `d5a0460` (10
+threads), then `make top THREADS=12` from the new tree edit stage through
+global route at `a6f6c45` and through the skew, route, ECO and final stages
+at `e24e46a`, signed off at `44c0ed7` (`signoff run signoff/fd_top.toml -j
+12 --record`, run record Tree edit and the top's clock classes). The power,
+gating and drop figures of `make power-check` and `make ir-check` are from
+the last top's final netlists (sign-off run at `ac39783`) with the signed-off
+slice's. Figures that rest on the typical-only SRAM views are estimates. The
+slice is signed off and released; the top is not.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -42,20 +43,20 @@ slice is signed off; the top is not.
 | Update port to engine queue, uncontended | at most 8 cycles | 8 | bench run `latency` |
 | Slice size | 24,000 cells | 20,805 in all (14,749 logic, 6,042 flops, 12 macros, 2 ties) at depth 5, since the bank request queue's unused second push port went | `make slice-synth` |
 | Top size | 26,000 cells (first planned at 16,000; raised for the four-entry ingress buffers, about 2,050 flip-flops) | 25,879 in all (18,901 logic, 6,967 flops, 9 macros, 2 ties), with the leaf gates of this revision | `make top-synth` |
-| Clock, 833 ps at SS | WNS 0 | slice, sign-off run: setup +9.6 ps at SS, hold +1.7 ps at FF, +13.7 ps at TT and +31.5 ps at SS, in every mode; top, sign-off run of the rebuild: setup -11.6 ps at SS in func (5 endpoints, the loop from the ingress heads into the crossbar's grant and credit registers), hold passes in func, -0.08 ps at FF in shift and capture (one input); flat timing of the whole hierarchy on the rebuild: setup -11.6 ps at SS (the top's loop), hold 0.0 ps at FF in func and -0.1 ps in shift and capture (old builds: -54.2, -7.9 and -52.0 ps) | slice: `signoff run signoff/fd_slice.toml` at `57407f3`; top: `signoff run signoff/fd_top.toml` at `ac39783`; flat: `make signoff SIGNOFF_RUN=0` own checks `flat_MODE_CORNER` on the netlists of `57407f3` and `ac39783` |
+| Clock, 833 ps at SS | WNS 0 | slice, sign-off run: setup +9.6 ps at SS, hold +1.7 ps at FF, +13.7 ps at TT and +31.5 ps at SS, in every mode; top, sign-off run of the rebuild on the edited tree: setup +6.5 ps at SS in every mode (the last top's -11.6 ps loop from the ingress heads into the crossbar is mended by the tree edit stage), hold -0.3 ps at FF on 2 endpoints in func (3 in shift and capture), scan inputs fed straight from a register; flat timing of the whole hierarchy on the rebuild: setup +6.5 ps at SS in every mode, hold -1.5 ps at FF in every mode, at two of the split unit's arrival registers fed from a slice (u_split.arrival_data[0][43]_reg), then the top's two scan inputs above (last top: -11.6, 0.0 and -0.1 ps) | slice: `signoff run signoff/fd_slice.toml` at `57407f3`; top: `signoff run signoff/fd_top.toml` at `44c0ed7`; flat: `make signoff SIGNOFF_RUN=0` own checks `flat_MODE_CORNER` on the netlists of `57407f3` and `44c0ed7` |
 | Sign-off of the slice | SIGNOFF PASS | PASS: 28 checks pass, among them slack (setup +9.6 ps at SS, hold +1.7 ps at FF), drc and routing (0 markers), lvs, equiv, rtl, gatesim, coverage, mutants (93.3% killed), electrical, clocks (port skew 32.9 ps of 41.65, clock slew 48.8 ps of 60), ir (0.365% against the slice's 0.4%), power (49.62 mW over the workload's window) and goals (12,520 um2, 1.23 to 1) | `signoff run signoff/fd_slice.toml -j 4 --record` at `57407f3`, run record ECO routing and the slice's hold |
-| Sign-off of the top | SIGNOFF PASS | rebuild, FAIL: 22 checks pass (equiv, rtl, gatesim, bench, coverage, mutants, crossings, sdc, power 259.7 mW, levels, goals with 82,429 um2 and 1.05 to 1, among them); failed: clocks (port skew 52.8 ps of 41.65 at two ingress ready registers that the skew stage moved, clock slew 83.4 ps of 60 at 11 pins), not yet on the pending list when the run was made; open, each miss on the pending list: slack (above), routing (9 markers in the western spine), drc (2 M4.AUX.3 there; no M4.W.3 left), lvs (3 shorts), electrical (7 slew pins at SS, worst 349.0 ps at FF) and ir (the run's bump points were the old outline's; read again at `b12339e`: 2.05% on VDD against the top's 2.0% share) | `signoff run signoff/fd_top.toml -j 12 --record` at `ac39783`, run record Useful skew and the routed top |
-| Skew and insertion delay across the hierarchy | 100 ps and 595 ps | rebuilt top with the signed-off slice, final netlists: registers and SRAM clock pins of both levels up to 563.2 ps at SS, 95.4 ps of skew, port registers within 35.9 ps of their mean (old builds: 123.9 ps and 600.5 ps) | `make signoff SIGNOFF_RUN=0` own check `clock_tree` on the netlists of `57407f3` and `ac39783`; run record Useful skew and the routed top |
+| Sign-off of the top | SIGNOFF PASS | rebuild on the edited tree, FAIL: 22 checks pass (equiv, rtl, gatesim, bench, coverage, mutants, crossings, sdc, power 259.5 mW, levels, goals with 82,429 um2 and 1.05 to 1, among them); clocks and electrical fail only on two pending rows that nothing fails under any more (clock slew and pin slew now pass; the rows are removed, and `--only clocks,electrical --out build/signoff/fd_top_pending` with the list of this revision reads electrical PASS and clocks OPEN on port skew alone); open, each miss on the pending list: slack (hold -0.3 ps at FF), clocks' port skew (46.1 ps of 41.65 at SS, 32 ingress entry registers), routing (13 markers at the west edge), drc (4 M4.AUX.3 there), lvs (3 shorts) and ir (2.05% on VDD against the top's 2.0% share, a `tool:` row) | `signoff run signoff/fd_top.toml -j 12 --record` at `44c0ed7`, run record Tree edit and the top's clock classes |
+| Skew and insertion delay across the hierarchy | 100 ps and 595 ps | top rebuilt on the edited tree with the signed-off slice, final netlists: registers and SRAM clock pins of both levels from 462.6 to 545.7 ps at SS, 83.1 ps of skew, port registers within 25.5 ps of their mean (last top: 563.2 ps and 95.4 ps; old builds: 600.5 ps and 123.9 ps) | `make signoff SIGNOFF_RUN=0` own check `clock_tree` on the netlists of `57407f3` and `44c0ed7`; run record Tree edit and the top's clock classes |
 | Coverage | 90% of lines and branches | top 100% and 99.8%, slice 100% and 100% | `signoff run --only coverage` |
 | Mutants killed | 26 of 30 in all, 14 of 20 in control logic (the command's default draw) | slice 29 of 30 (17 of 20 in control), top 28 of 30 with 1 equivalent (19 of 20 in control), with the bench's macro pin checks; survivors and reasons in doc/testbench.rst | `signoff run signoff/LEVEL.toml --only mutants` on the bench of `53c66c9` |
 | Floorplan | slices at most 1.5:1, 53% starting utilization, channels at most 12 um; die at most 13,150 um2 (slice) and 86,500 um2 (top), top at most 1.1:1 | slice 123.984 x 100.98 um (12,520 um2, 1.23 to 1) at 53.0%, routed and signed off (PASS); top 279.828 x 294.57 um (82,429 um2, 1.05 to 1), channel 11.76 um, routed to GDS | floorplan stages of `make slice` and `make top`, run records Near-square top and Useful skew and the routed top |
 | SLVT share | at most 32% of instances | slice 0%, top 14.00%, chip 3.35% (final netlists) | `make signoff` own check `slvt_share` |
-| Clock gating | at least 95% of flops behind a gate | 99.07% (top 96.01%, slice 99.95%) on the final netlists; the top's synthesis of this revision puts 98.65% of its flops behind a gate | `make power-check` in `make signoff`; `make top-synth` |
-| Every SRAM disabled through idle | all | 106 enables of 53 SRAMs low through the idle window, final netlists | `make power-check` in `make signoff` |
-| Idle and two-port power | at most 15% and 45% of full load | 9.51% and 49.29% (two-port over its limit: 29.88 of 60.63 mW) on the final netlists, before the top's new leaf gates, with clocks propagated and the top-to-slice nets annotated | `make power-check` in `make signoff` |
-| Static IR drop at 1.25 times full load | at most 3% per rail, both levels added (shares 0.4% slice, 2.0% top) | own estimate on the final databases of the old builds, with the specification's SRAM powers: 1.37% on VDD, 1.46% on VSS; sign-off's drop check reads the rebuilt top alone at 2.05% on VDD and 1.94% on VSS over the workload's window, with 231.4 of its 259.7 mW in the macros at their Liberty power (three to four times the specification's figure for the register files; a `tool:` row), and the slice at 0.365% and 0.350% | `make ir-check` in `make signoff` at `17b7023`; `signoff run signoff/fd_top.toml --only power,ir` at `b12339e`; the slice's sign-off run at `57407f3`; run records Static IR drop on the placed grids, and Useful skew and the routed top |
+| Clock gating | at least 95% of flops behind a gate | 99.66% (31,029 of 31,135; top 98.65%, each slice 99.95%) on the final netlists of the last top and the signed-off slice | `make power-check` at `44c0ed7` on the netlists of `ac39783` and `57407f3`, run record Tree edit and the top's clock classes |
+| Every SRAM disabled through idle | all | 106 enables of 53 SRAMs low through the idle window, none high or unknown, same netlists | `make power-check`, as above |
+| Idle and two-port power | at most 15% and 45% of full load | 8.93% and 48.14% (two-port over its limit: 27.23 of 56.55 mW of standard-cell power) on the same netlists, with clocks propagated and the top-to-slice nets annotated (old builds: 9.51% and 49.29%) | `make power-check`, as above |
+| Static IR drop at 1.25 times full load | at most 3% per rail, both levels added (shares 0.4% slice, 2.0% top) | own estimate with the specification's SRAM powers on the last top's final database: 1.158% on VDD and 1.248% on VSS at the top, 0.97% and 0.90% at worst at a slice's pins with the slice's own drop added, the slice alone 0.327% and 0.328%; sign-off's drop check reads the top alone at 2.05% on VDD over the workload's window, with the macros at their Liberty power (three to four times the specification's figure for the register files; a `tool:` row), and the slice at 0.365% and 0.350% | `make ir-check` on the netlists of `ac39783` and `57407f3`; `signoff run signoff/fd_top.toml` at `44c0ed7`; the slice's sign-off run at `57407f3`; run record Tree edit and the top's clock classes |
 | Port budgets | 330 ps update, 420 ps engine, 5 ns APB | in the SDC, checked by `signoff --early` on both levels | `make check` |
-| Scan | 8 balanced chains a level, top chains through all slices | slice 755 to 756 flops a chain, top 3,887 to 3,891 with the slices (slices 0 to 3, then the top's segment); every chain shifts on the final netlists of both levels, the rebuilt top's included (`make signoff SIGNOFF_RUN=0` on the netlists of `57407f3` and `ac39783`) | shift test `tests/scan/scan_shift.py` as `make scan-check` runs it in `make signoff` |
+| Scan | 8 balanced chains a level, top chains through all slices | slice 755 to 756 flops a chain, top 3,887 to 3,891 with the slices (slices 0 to 3, then the top's segment); every chain shifts on the final netlists of both levels, the top rebuilt on the edited tree included (`make signoff SIGNOFF_RUN=0` on the netlists of `57407f3` and `44c0ed7`) | shift test `tests/scan/scan_shift.py` as `make scan-check` runs it in `make signoff` |
 
 ## Status
 
@@ -93,62 +94,66 @@ inputs as false for setup in function and capture modes, as the flow does,
 with a proof on both final netlists that they reach only scan inputs held by
 scan enable (`make scan-cone-check`).
 
-The top is rebuilt from its scan stage on the signed-off slice's views (run
-record Useful skew and the routed top). Its tree stage reads 90.5 ps of
-skew and 572.7 ps of insertion across the hierarchy at SS. Its global route
-stage ended 41.3 ps short in setup at SS, on a loop between the ingress
-ports' head registers and the crossbar's grant and credit registers. The
-registers' own arrivals lie within 20 ps of each other, but the two sides'
-clocks part at the root, and the 5% derate on the unshared insertion takes
-about 40 ps. A new stage between global route and detailed routing moves
-failing registers behind one more clock buffer where the paths they launch
-allow it (48 registers, 20 buffers), and the repairs after it bring setup to
--11.9 ps at SS on global-route parasitics. Detailed routing left 85 markers
-after its fourth pass, all in the western spine, against the old build's
-102. On the extracted routing setup reads -33.9 ps at SS and hold -10.7 ps
-at FF before the ECO stage. The ECO stage's swaps and 27 hold buffers,
-whose routing converged in five passes, leave setup at -11.6 ps at SS on 5
-endpoints and hold met in func. Its sign-off run reads SIGNOFF OPEN: hold
-in shift and capture is now -0.08 ps at one input (-52.0 ps on the old
-build), 9 routing markers and 3 shorts are left in the western spine (91
-and 15 before), 7 slew pins, and the drop reads 2.05% on VDD against the
-top's 2.0% share. Two new misses come from the skew stage, which moved two
-ingress ready registers (port skew 52.8 ps against 41.65) and widened the
-top's register spread, and the clock slew of the control's ungated register
-tree reads 83.4 ps against 60. A trial edit of the tree stage's database,
-feeding the spine's registers from the west trunk so that the loop shares
-more of its clock path, took the loop from -6.0 to +19.3 ps at the tree
-stage; that is the next change to the tree.
+The top is rebuilt on the signed-off slice's views. On the last top (run
+record Useful skew and the routed top) setup missed by 11.6 ps at SS on a
+loop between the ingress ports' head registers and the crossbar's grant and
+credit registers, whose clocks parted at the root buffer, so that the 5%
+derate fell on about 400 ps of unshared tree on each side. A new stage
+after the tree stage feeds the spine gate's own register branch through a
+copy of the gate on the trunk that also feeds the ingress registers (12
+delay buffers removed), and two far clock gates from beside them (run record
+Tree edit and the top's clock classes). Global route then ran in 41 minutes
+instead of two hours and ended at -6.5 ps; the skew stage, which now leaves
+port registers alone, splits the one long leaf clock net that the global
+router had put on M2 and M3, and repairs slew again, ended at +4.0 ps with 3
+registers moved. After routing and the ECO stage, setup reads +6.5 ps at SS
+at sign-off, no pin is over its slew limit, and clock slew passes. Sign-off
+reads FAIL only on two pending rows left with nothing under them (both now
+removed); what stays open is hold -0.3 ps at FF at 2 scan inputs, port skew
+46.1 ps against 41.65 at ingress entry registers, 13 routing markers, 3
+shorts and 4 M4.AUX.3 at the west edge, and the drop's `tool:` row.
 
 The flow now has a global route stage of its own, whose database holds the
 repairs and the fill, so that detailed routing can be run again alone, and
 `make views` writes the hand-off views of both levels with a check of each
 timing view against its layout (Integration notes).
 
-`make signoff` runs the project's own checks after the sign-off runs (doc/signoff.rst).
-On the old final netlists the X check, scan shift through every chain of
-both levels, SLVT share, clock gating, idle SRAM enables, idle power,
-utilization and the drop estimate pass. Flat timing fails in every mode:
-setup -54.2 ps at SS into slice 2's chunk input registers, hold -7.9 ps at
-FF in func now that its port budgets count from the top's own registers, the
-rest from the slice model's single late output arc, and -52.0 ps in shift
-and capture. The clock tree across the hierarchy fails (insertion 600.5 ps
-against 595, skew 123.9 ps against 100), and the two-of-eight power reads
-49.29% against 45%.
+`make signoff` runs the project's own checks after the sign-off runs
+(doc/signoff.rst). `make signoff SIGNOFF_RUN=0 SIGNOFF_JOBS=4` at `44c0ed7`,
+on the final netlists of the signed-off slice and of the top rebuilt on the
+edited tree: the X check, SLVT share and utilization pass; the clock tree
+across the hierarchy passes (registers and SRAM clock pins of both levels
+from 462.6 to 545.7 ps at SS, 83.1 ps of skew, port registers within 25.5 ps
+of their mean); flat timing passes setup at SS in every mode (+6.5 ps) and
+fails hold at FF by 1.5 ps in every mode, at two split arrival registers fed
+from slice 0 and at the top's two scan inputs of the slack row; scan shift
+passes through all 8 chains of both levels (the top's chains of 3,887 to
+3,891 flops through the four slices, 31,107 scan flops). The power, gating
+and drop figures in the table are the last top's final netlists'; `make
+power-check` on this top's netlists was still running when this was
+written.
 
-Open, in `signoff/pending`, all of it at the top or across the hierarchy: the
-top's setup on the ingress-to-crossbar loop, hold at one input in shift and
-capture, and flat timing; its routing markers and shorts in the western
-spine; the M4.W.3 markers inside the slices' engine queues at the top as
-the old build read them; slew pins; port skew and clock slew; the top's
-drop against its share, a `tool:` row, since sign-off's drop check draws
-each SRAM at its Liberty power, three to four times the specification's,
-and the own drop estimate with the specification's powers stands in for
-it; the two-of-eight power; the own checks on the rebuilt top that had not
-finished (power and gating, drop estimate). The clock tree
-across the hierarchy passes on the rebuilt netlists (95.4 ps of skew,
-563.2 ps of insertion), and the recorded run of the rebuilt top reads its
-aspect at 1.05 to 1.
+Open, in `signoff/pending`, all of it at the top or across the hierarchy:
+the top's hold at two scan inputs (-0.3 ps) and flat hold (-1.5 ps); port
+skew at the ingress entry registers (46.1 ps against 41.65); 13 routing
+markers, 3 shorts and 4 M4.AUX.3 at the west edge beside the update pins;
+the top's drop against its share, a `tool:` row, since sign-off's drop check
+draws each SRAM at its Liberty power, three to four times the
+specification's, and the own drop estimate with the specification's powers
+stands in for it; the two-of-eight power (48.14% against 45%).
+
+## Release 1.0
+
+The slice, with nothing open, is released: `signoff run
+signoff/fd_slice.toml --release -j 3` at `2cf1f8f` reads SIGNOFF PASS with
+29 checks passing (release bars, no fault listed), on the build cache of
+this checkout and not from a clean clone. The top is not signed off and is
+released from its best routed database, that of `e24e46a` with sign-off at
+`44c0ed7`, with what is open listed above and in `signoff/pending`: each
+miss has its best figure and cause there. `make views` writes the hand-off
+views of both levels (Integration notes); the top's timing views of this
+release pass their model check at every corner (`make views-top
+VIEWS_THREADS=4` at `44c0ed7`).
 
 ## Layout of the repository
 
