@@ -298,8 +298,20 @@ with the same arc counts; without its early view the late clock-to-output
 arc early-derated reads up to 27.5 ps (SS), 18.4 ps (TT) and 14.0 ps (FF)
 after the earliest arrival. Its drop maps read 0.37% on VDD and 0.35% on VSS
 at worst, and its power over the workload's window 49.62 mW. The top's views
-of this revision have not been written on the rebuilt top (``make top`` at
-``ffb7c6d``) yet.
+of this revision (``make views-top VIEWS_THREADS=4`` at ``44c0ed7``, on the
+top rebuilt on the edited tree, run record Tree edit and the top's clock
+classes) pass the model check at every corner, every arc within 0.005 ps of
+the layout. They hold 1,148 setup, 1,164 hold and 2,180 clock-to-output
+arcs: 16 fewer setup arcs than hold arcs, where the last top's views held
+1,164 of each, and which inputs lost theirs has not been read. Without its
+early view the late clock-to-output arc early-derated reads up to 38.4 ps
+(SS), 27.9 ps (TT) and 22.0 ps (FF) after the earliest arrival, at
+``upd_ready[4]``. Its drop maps, from sign-off's drop check with the SRAMs at
+their Liberty power, read 2.05% on VDD (at chunk queue 3's register file)
+and 1.94% on VSS, and its power over the workload's window 259.50 mW, 231.41
+mW of it in the macros. Its GDS holds the slice's, which the views' GDS
+check finds equal to the slice's own, and its abstract has its supply pins
+on 55 VDD and 56 VSS M9 straps under 18 bumps of each rail.
 
 The slice's views that the flow wrote for the top's own build before
 ``e6084b9``

@@ -339,3 +339,17 @@ netlists of this top and the signed-off slice:
        3,943 cycles, 923 s of simulation)
    * - X check, SLVT share, utilization
      - pass (top 71.5%)
+   * - clock gating, SRAM enables
+     - pass: 99.66% of flops behind a gate (top 98.65%, each slice
+       99.95%); 106 enables of 53 SRAMs low through idle
+   * - standard-cell power, idle / two of eight / full load
+     - 5.026 / 27.003 / 56.313 mW: idle 8.93% (pass), two of eight 47.95%
+       against 45% (miss; 48.14% on the last top's netlists)
+   * - drop at 1.25 times full load, specification's SRAM powers
+     - pass: top 1.020% on VDD and 1.137% on VSS, at a slice's pins with
+       its own drop 0.968% and 0.899% at worst, slice alone 0.327% and
+       0.328%
+
+The verdict lines read signoff_fd_slice pass and signoff_fd_top FAIL (the
+recorded run, before the two rows were removed); 5 checks failed in all:
+the top's sign-off, flat hold in three modes, and the two-of-eight power.

@@ -33,8 +33,8 @@ global route at `a6f6c45` and through the skew, route, ECO and final stages
 at `e24e46a`, signed off at `44c0ed7` (`signoff run signoff/fd_top.toml -j
 12 --record`, run record Tree edit and the top's clock classes). The power,
 gating and drop figures of `make power-check` and `make ir-check` are from
-the last top's final netlists (sign-off run at `ac39783`) with the signed-off
-slice's. Figures that rest on the typical-only SRAM views are estimates. The
+the final netlists of this top and the signed-off slice, in the same run of
+`make signoff SIGNOFF_RUN=0` at `44c0ed7`. Figures that rest on the typical-only SRAM views are estimates. The
 slice is signed off and released; the top is not.
 
 | Target | Specification | Measured | Source |
@@ -51,10 +51,10 @@ slice is signed off and released; the top is not.
 | Mutants killed | 26 of 30 in all, 14 of 20 in control logic (the command's default draw) | slice 29 of 30 (17 of 20 in control), top 28 of 30 with 1 equivalent (19 of 20 in control), with the bench's macro pin checks; survivors and reasons in doc/testbench.rst | `signoff run signoff/LEVEL.toml --only mutants` on the bench of `53c66c9` |
 | Floorplan | slices at most 1.5:1, 53% starting utilization, channels at most 12 um; die at most 13,150 um2 (slice) and 86,500 um2 (top), top at most 1.1:1 | slice 123.984 x 100.98 um (12,520 um2, 1.23 to 1) at 53.0%, routed and signed off (PASS); top 279.828 x 294.57 um (82,429 um2, 1.05 to 1), channel 11.76 um, routed to GDS | floorplan stages of `make slice` and `make top`, run records Near-square top and Useful skew and the routed top |
 | SLVT share | at most 32% of instances | slice 0%, top 14.00%, chip 3.35% (final netlists) | `make signoff` own check `slvt_share` |
-| Clock gating | at least 95% of flops behind a gate | 99.66% (31,029 of 31,135; top 98.65%, each slice 99.95%) on the final netlists of the last top and the signed-off slice | `make power-check` at `44c0ed7` on the netlists of `ac39783` and `57407f3`, run record Tree edit and the top's clock classes |
+| Clock gating | at least 95% of flops behind a gate | 99.66% (31,029 of 31,135; top 98.65%, each slice 99.95%) on the final netlists of the top rebuilt on the edited tree and the signed-off slice | `make power-check` in `make signoff SIGNOFF_RUN=0` at `44c0ed7`, on the netlists of `44c0ed7` and `57407f3`, run record Tree edit and the top's clock classes |
 | Every SRAM disabled through idle | all | 106 enables of 53 SRAMs low through the idle window, none high or unknown, same netlists | `make power-check`, as above |
-| Idle and two-port power | at most 15% and 45% of full load | 8.93% and 48.14% (two-port over its limit: 27.23 of 56.55 mW of standard-cell power) on the same netlists, with clocks propagated and the top-to-slice nets annotated (old builds: 9.51% and 49.29%) | `make power-check`, as above |
-| Static IR drop at 1.25 times full load | at most 3% per rail, both levels added (shares 0.4% slice, 2.0% top) | own estimate with the specification's SRAM powers on the last top's final database: 1.158% on VDD and 1.248% on VSS at the top, 0.97% and 0.90% at worst at a slice's pins with the slice's own drop added, the slice alone 0.327% and 0.328%; sign-off's drop check reads the top alone at 2.05% on VDD over the workload's window, with the macros at their Liberty power (three to four times the specification's figure for the register files; a `tool:` row), and the slice at 0.365% and 0.350% | `make ir-check` on the netlists of `ac39783` and `57407f3`; `signoff run signoff/fd_top.toml` at `44c0ed7`; the slice's sign-off run at `57407f3`; run record Tree edit and the top's clock classes |
+| Idle and two-port power | at most 15% and 45% of full load | 8.93% and 47.95% (two-port over its limit: 27.00 of 56.31 mW of standard-cell power) on the same netlists, with clocks propagated and the top-to-slice nets annotated (last top: 8.93% and 48.14%; old builds: 9.51% and 49.29%) | `make power-check`, as above |
+| Static IR drop at 1.25 times full load | at most 3% per rail, both levels added (shares 0.4% slice, 2.0% top) | own estimate with the specification's SRAM powers on the final databases: 1.020% on VDD and 1.137% on VSS at the top, 0.968% and 0.899% at worst at a slice's pins with the slice's own drop added, the slice alone 0.327% and 0.328% (last top: 1.158% and 1.248%); sign-off's drop check reads the top alone at 2.05% on VDD over the workload's window, with the macros at their Liberty power (three to four times the specification's figure for the register files; a `tool:` row), and the slice at 0.365% and 0.350% | `make ir-check` in `make signoff SIGNOFF_RUN=0` at `44c0ed7`; `signoff run signoff/fd_top.toml` at `44c0ed7`; the slice's sign-off run at `57407f3`; run record Tree edit and the top's clock classes |
 | Port budgets | 330 ps update, 420 ps engine, 5 ns APB | in the SDC, checked by `signoff --early` on both levels | `make check` |
 | Scan | 8 balanced chains a level, top chains through all slices | slice 755 to 756 flops a chain, top 3,887 to 3,891 with the slices (slices 0 to 3, then the top's segment); every chain shifts on the final netlists of both levels, the top rebuilt on the edited tree included (`make signoff SIGNOFF_RUN=0` on the netlists of `57407f3` and `44c0ed7`) | shift test `tests/scan/scan_shift.py` as `make scan-check` runs it in `make signoff` |
 
@@ -128,10 +128,10 @@ of their mean); flat timing passes setup at SS in every mode (+6.5 ps) and
 fails hold at FF by 1.5 ps in every mode, at two split arrival registers fed
 from slice 0 and at the top's two scan inputs of the slack row; scan shift
 passes through all 8 chains of both levels (the top's chains of 3,887 to
-3,891 flops through the four slices, 31,107 scan flops). The power, gating
-and drop figures in the table are the last top's final netlists'; `make
-power-check` on this top's netlists was still running when this was
-written.
+3,891 flops through the four slices, 31,107 scan flops). Clock gating
+(99.66%), idle SRAM enables, idle power (8.93%) and the drop estimate (1.137%
+at worst at 1.25 times full load) pass; the two-of-eight power reads 47.95%
+against 45%.
 
 Open, in `signoff/pending`, all of it at the top or across the hierarchy:
 the top's hold at two scan inputs (-0.3 ps) and flat hold (-1.5 ps); port
@@ -140,7 +140,7 @@ markers, 3 shorts and 4 M4.AUX.3 at the west edge beside the update pins;
 the top's drop against its share, a `tool:` row, since sign-off's drop check
 draws each SRAM at its Liberty power, three to four times the
 specification's, and the own drop estimate with the specification's powers
-stands in for it; the two-of-eight power (48.14% against 45%).
+stands in for it; the two-of-eight power (47.95% against 45%).
 
 ## Release 1.0
 
