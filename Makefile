@@ -88,7 +88,7 @@ CELL_LEFS := $(ASAP7)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(ASAP7)/
 CELL_GDS := $(foreach vt,R L SL,$(ASAP7)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
 # backend LEVEL, macro LEFs, extra GDS, stage ahead of detailed routing, stage ahead
-# of global routing
+# of global routing, stage ahead of the final stage
 define backend
 $(BUILD)/$(1)/stitch.stamp: $(BUILD)/$(1)/place.odb flow/scan_stitch.tcl constraints/$(1).sdc $$($(1)_SETTINGS) FORCE
 	$$(stamp)
@@ -121,10 +121,10 @@ $(BUILD)/$(1)/eco.odb: $(BUILD)/$(1)/eco.stamp
 	@grep "^eco:" $(BUILD)/$(1)/eco.log
 	@grep "Number of violations" $(BUILD)/$(1)/eco.log | tail -1
 
-$(BUILD)/$(1)/final.stamp: $(BUILD)/$(1)/eco.odb flow/final.tcl $(BACKEND) constraints/$(1).sdc $$($(1)_SETTINGS) FORCE
+$(BUILD)/$(1)/final.stamp: $(BUILD)/$(1)/$(6).odb flow/final.tcl $(BACKEND) constraints/$(1).sdc $$($(1)_SETTINGS) FORCE
 	$$(stamp)
 $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.def $(BUILD)/$(1)/final.v $(BUILD)/$(1)/final.spef &: $(BUILD)/$(1)/final.stamp
-	$$(call run_tool,$(1),final,env $$($(1)_ENV) IN_DB=$(BUILD)/$(1)/eco.odb $$($(1)_OPENROAD) flow/final.tcl)
+	$$(call run_tool,$(1),final,env $$($(1)_ENV) IN_DB=$(BUILD)/$(1)/$(6).odb $$($(1)_OPENROAD) flow/final.tcl)
 	@cat $(BUILD)/$(1)/final_slack.txt $(BUILD)/$(1)/final_clock.txt | grep -v macro
 
 # the fakeregfile and fakeram macros have no layout and stay empty cells
@@ -135,19 +135,21 @@ $(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/final.def flow/gds.py $(CELL_GDS) $(3)
 	@grep "^gds:" $(BUILD)/$(1)/gds.log
 endef
 
-$(eval $(call backend,fd_slice,$(ASAP7)/lef/fakeram7_256x32.lef $(ASAP7)/lef/fakeregfile_64x64.lef,,global_route,cts))
+$(eval $(call backend,fd_slice,$(ASAP7)/lef/fakeram7_256x32.lef $(ASAP7)/lef/fakeregfile_64x64.lef,,global_route,cts,eco))
 $(eval $(call backend,fd_top,$(ASAP7)/lef/fakeregfile_64x64.lef $(ASAP7)/lef/fakeregfile_128x64.lef \
-  $(BUILD)/fd_slice/fd_slice.lef,$(BUILD)/fd_slice/final.gds,skew,tree_edit))
+  $(BUILD)/fd_slice/fd_slice.lef,$(BUILD)/fd_slice/final.gds,skew,tree_edit,mend))
 
-# Top-only stages: STAGE, the stage it reads, its slack report. The top's
-# clock tree is edited after the tree stage (flow/tree_edit.tcl: the spine
-# gate's register branch through a copy of the gate on the trunk, and far
-# clock gates fed from beside them), and the registers that fail setup on an
-# early clock are moved behind one more tree buffer after global routing
-# (flow/skew.tcl).
+# Top-only stages: STAGE, the stage it reads, its slack report, other inputs.
+# The top's clock tree is edited after the tree stage (flow/tree_edit.tcl:
+# the spine gate's register branch through a copy of the gate on the trunk,
+# and far clock gates fed from beside them), the registers that fail setup on
+# an early clock are moved behind one more tree buffer after global routing
+# (flow/skew.tcl), and late port registers, hold under its target and the
+# ECO stage's routing markers are mended on the routed database
+# (flow/mend.tcl).
 define top_stage
 $(BUILD)/fd_top/$(1).stamp: $(BUILD)/fd_top/$(2).odb flow/$(1).tcl $(BACKEND) \
-  constraints/fd_top.sdc $(fd_top_SETTINGS) FORCE
+  constraints/fd_top.sdc $(fd_top_SETTINGS) $(4) FORCE
 	$$(stamp)
 $(BUILD)/fd_top/$(1).odb: $(BUILD)/fd_top/$(1).stamp
 	$$(call run_tool,fd_top,$(1),env $$(fd_top_ENV) IN_DB=$(BUILD)/fd_top/$(2).odb $$(fd_top_OPENROAD) flow/$(1).tcl)
@@ -156,6 +158,7 @@ $(BUILD)/fd_top/$(1).odb: $(BUILD)/fd_top/$(1).stamp
 endef
 $(eval $(call top_stage,tree_edit,cts,tree_edit_slack.txt))
 $(eval $(call top_stage,skew,global_route,skew_repaired_slack.txt))
+$(eval $(call top_stage,mend,eco,mend_slack.txt,flow/extract.tcl $(BUILD)/fd_slice/early/fd_slice_fast.lib))
 
 # Slice views for the top, from the routed slice: the abstract, then a timing
 # view a corner, each in a session of its own. The timing views are those of
@@ -205,12 +208,13 @@ top-tree_edit: $(BUILD)/fd_top/tree_edit.odb
 top-skew: $(BUILD)/fd_top/skew.odb
 top-route: $(BUILD)/fd_top/route.odb
 top-eco: $(BUILD)/fd_top/eco.odb
+top-mend: $(BUILD)/fd_top/mend.odb
 top-final: $(BUILD)/fd_top/final.odb $(BUILD)/fd_top/final.gds
 slice: slice-final slice-abstract
 top: top-final
 ci-slice: slice-global
 
-.PHONY: $(foreach stage,$(STAGES),slice-$(stage) top-$(stage)) slice-abstract top-tree_edit top-skew
+.PHONY: $(foreach stage,$(STAGES),slice-$(stage) top-$(stage)) slice-abstract top-tree_edit top-skew top-mend
 
 check:
 	bash tests/check.sh

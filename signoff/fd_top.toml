@@ -6,6 +6,7 @@ design = "designs/fd_top.json"
 stage = "final"
 layout = "build/fd_top"
 slice_views = "build/fd_slice"
+slice_early_views = "build/fd_slice/early"
 
 [files]
 synth = "build/fd_top/synth.v"
@@ -63,11 +64,20 @@ model = ["macros/fakeregfile_64x64.sv"]
 name = "fakeregfile_128x64"
 model = ["macros/fakeregfile_128x64.sv"]
 
+# The slice's timing views, one a corner (flow/views.tcl). At the fast
+# corner, where hold binds, the early view: its clock-to-output tables give
+# each output's earliest arrival, where the other view takes the latest path
+# (10.2 to 14.7 ps later at FF), which read the top's hold on the slices'
+# outputs high (+8.0 ps in the top's own timing against -1.5 ps in flat
+# timing of both levels, at the split unit's arrival registers). Setup at FF
+# has over 170 ps to spare. At SS and TT the slices' outputs are read by
+# their latest path, and their hold there is judged by flat timing of both
+# levels (make signoff).
 [[macro]]
 name = "fd_slice"
 lef = "$slice_views/fd_slice.lef"
 gds = "build/fd_slice/final.gds"
-lib = { slow = "$slice_views/fd_slice_slow.lib", typical = "$slice_views/fd_slice_typical.lib", fast = "$slice_views/fd_slice_fast.lib" }
+lib = { slow = "$slice_views/fd_slice_slow.lib", typical = "$slice_views/fd_slice_typical.lib", fast = "$slice_early_views/fd_slice_fast.lib" }
 
 [[inserted]]
 hold = { scan_en = 0 }

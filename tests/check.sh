@@ -106,7 +106,7 @@ step_rejects floorplan_bad_slice bad_floorplan
 # constraints of both levels: the placed slice, the top's netlist
 step early_fd_slice signoff run signoff/fd_slice.toml --early build/fd_slice/stitch.odb --out "$out/early_fd_slice"
 step early_fd_top signoff run signoff/fd_top.toml --early build/fd_top/synth.v -D slice_views=build/fd_slice/placed \
-  --out "$out/early_fd_top"
+  -D slice_early_views=build/fd_slice/placed --out "$out/early_fd_top"
 
 # the function runs started above
 function_wait() {
