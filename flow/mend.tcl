@@ -12,9 +12,18 @@ source $::env(FLOW_DIR)/backend.tcl
 #    trim buffers or leaf buffers of the ingress gates. A trim buffer whose
 #    port registers arrive more than mend_port_guard of that window after the
 #    mean at a loaded corner is taken out, and its loads are clocked from the
-#    net that fed it. Only trim buffers (clock_trim_*) are taken out: they
-#    were put in as delay, while the tree's own buffers drive its branches.
-# 2. Hold at FF. Every endpoint under mend_hold_target ps gets a buffer at its
+#    net that fed it, where they all lie within mend_trim_reach um of that
+#    net's driver; a trim buffer with a load farther off takes the stronger
+#    mend_trim_master instead. In the first form of this stage every such trim
+#    buffer was taken out, and the one whose loads lay 57.5 um from the
+#    driver above it gave three registers 66.1 ps of clock slew at TT against
+#    60 ps; on the ECO stage's extracted wires, the nine far trim buffers read
+#    up to 63.8 ps of clock slew at SS as BUFx4, and as BUFx12f 8 to 28 ps
+#    with the registers' clock 3 to 21 ps earlier. Only trim buffers
+#    (clock_trim_*) are changed: they were put in as delay, while the tree's
+#    own buffers drive its branches.
+# 2. Hold at FF, in function mode and in the test modes that the level lists
+#    (hold_modes). Every endpoint under mend_hold_target ps gets a buffer at its
 #    pin, one at a time, timed again after each, where its setup slack at SS
 #    keeps mend_setup_cost ps a buffer. The ECO stage mends only endpoints
 #    under zero and counts each buffer from an estimate, which left two scan
@@ -53,11 +62,22 @@ proc corner_lib_files {corner} {
   }
   return $files
 }
-load_corners $::env(IN_DB)
+# The test modes' scenes are loaded too (hold_modes), since their hold at FF
+# is mended here as well: the APB domain takes core_clk through the test
+# clock mux there, and the first mended top read -0.28 ps at FF in shift and
+# capture on a handshake request into its synchronizer, which function mode
+# leaves to the crossing's bound.
+load_modes $::env(IN_DB) $hold_modes
 setup_placement
 
 if {![info exists mend_port_guard]} {
   set mend_port_guard 0.8
+}
+if {![info exists mend_trim_reach]} {
+  set mend_trim_reach 25.0
+}
+if {![info exists mend_trim_master]} {
+  set mend_trim_master BUFx12f_ASAP7_75t_SL
 }
 if {![info exists mend_hold_target]} {
   set mend_hold_target 4.0
@@ -90,7 +110,6 @@ proc mend_read_extracted {odb spef} {
 mend_read_extracted $::env(IN_DB) $out/mend_start.spef
 read_constraints_on_tree
 report_corners mend_start $out/mend_start_slack.txt
-report_clock_tree mend_start $out/mend_start_clock.txt
 
 # --- 1. port registers ------------------------------------------------------
 # registers that start or end a path at a data port, by instance name, the
@@ -122,22 +141,27 @@ proc mend_port_registers {} {
 }
 
 # the arrival of core_clk at every register clock pin, by pin name and corner
-# (ps), and the mean of each corner
+# (ps), and the mean of each corner, in function mode's scenes: once the test
+# modes' constraints are read, the APB domain's registers also carry core_clk,
+# in those modes' scenes only
 proc mend_arrivals {} {
   set arrivals {}
   set sums {}
-  set count 0
+  set counts {}
   dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] core_clk] {
-    incr count
     dict for {corner value} $corners {
+      if {$corner ni $::corners} {
+        continue
+      }
       dict set arrivals [get_full_name $pin] $corner [expr {$value * 1e12}]
       set sum [expr {[dict exists $sums $corner] ? [dict get $sums $corner] : 0.0}]
       dict set sums $corner [expr {$sum + $value * 1e12}]
+      dict incr counts $corner
     }
   }
   set means {}
   dict for {corner sum} $sums {
-    dict set means $corner [expr {$sum / $count}]
+    dict set means $corner [expr {$sum / [dict get $counts $corner]}]
   }
   return [list $arrivals $means]
 }
@@ -196,40 +220,13 @@ foreach name $port_registers {
   }
 }
 
-# Incremental global routing follows every change from here on; the fill is
-# taken out only where new cells go.
-global_route -start_incremental
-set touched {}
-set removed 0
-# The nets that change are kept by their names in the database, which
-# escape the brackets that the timer's names leave bare.
-foreach name [dict keys $trims] {
-  set inst [[block] findInst $name]
-  set in_net [get_nets -of_objects [get_pins $name/A]]
-  set out_net [get_nets -of_objects [get_pins $name/Y]]
-  set loads [get_pins -of_objects $out_net -filter "direction == input"]
-  dict set touched [[sta::sta_to_db_net $in_net] getName] 1
-  foreach load $loads {
-    disconnect_pin [get_full_name $out_net] [get_full_name $load]
-    connect_pin [get_full_name $in_net] [get_full_name $load]
-  }
-  delete_instance $name
-  delete_net [get_full_name $out_net]
-  incr removed
-  puts $log [format "trim buffer %s taken out, %d loads clocked from %s" $name [llength $loads] \
-    [get_full_name $in_net]]
-}
-puts "mend: $removed trim buffers taken out"
-mend_port_spread "port registers after, changed nets without wires" $port_registers $log
-
-# --- 2. hold ----------------------------------------------------------------
-# Every cell in the layout is locked, so that only the new buffers move when
-# the rows are legalized; the legalizer is set up before the first buffer,
-# since insert_buffer places a buffer with one load at once (skew.tcl). Room
-# for a buffer is made by taking out the fill cells within 3 um and two rows
-# of its endpoint's cell; the gaps left are filled again at the end with
-# filler cells, which have no metal but the rails (decap cells placed anew
-# had landed under routed M1 wires, flow/eco.tcl).
+# Every cell in the layout is locked, so that only new and resized cells
+# move when the rows are legalized. Room for a cell is made by taking out the
+# fill cells within 3 um and two rows of a new buffer's endpoint, or 10 um
+# and four rows of a resized cell;
+# the gaps left are filled again at the end with filler cells, which have no
+# metal but the rails (decap cells placed anew had landed under routed M1
+# wires, flow/eco.tcl).
 set dbu [[block] getDbUnitsPerMicron]
 set row_height [[[lindex [[block] getRows] 0] getSite] getHeight]
 set locked {}
@@ -239,7 +236,6 @@ foreach inst [[block] getInsts] {
     lappend locked [$inst getName]
   }
 }
-detailed_placement
 # fill cells by row: name, left and right edge
 set fill_rows {}
 foreach inst [[block] getInsts] {
@@ -249,12 +245,12 @@ foreach inst [[block] getInsts] {
   }
 }
 set freed 0
-proc mend_free_fill {inst} {
+proc mend_free_fill {inst {reach 3} {rows 2}} {
   global dbu row_height freed fill_rows
   set box [$inst getBBox]
-  set x0 [expr {[$box xMin] - 3 * $dbu}]
-  set x1 [expr {[$box xMax] + 3 * $dbu}]
-  for {set row -2} {$row <= 2} {incr row} {
+  set x0 [expr {[$box xMin] - $reach * $dbu}]
+  set x1 [expr {[$box xMax] + $reach * $dbu}]
+  for {set row -$rows} {$row <= $rows} {incr row} {
     set y [expr {[$box yMin] + $row * $row_height}]
     if {![dict exists $fill_rows $y]} {
       continue
@@ -272,22 +268,80 @@ proc mend_free_fill {inst} {
     dict set fill_rows $y $kept
   }
 }
+
+# Incremental global routing follows every change from here on.
+global_route -start_incremental
+set touched {}
+set removed 0
+set resized 0
+# The nets that change are kept by their names in the database, which
+# escape the brackets that the timer's names leave bare.
+foreach name [dict keys $trims] {
+  set inst [[block] findInst $name]
+  set in_net [get_nets -of_objects [get_pins $name/A]]
+  set out_net [get_nets -of_objects [get_pins $name/Y]]
+  set loads [get_pins -of_objects $out_net -filter "direction == input"]
+  lassign [[[[sta::sta_to_db_net $in_net] getFirstOutput] getInst] getLocation] dx dy
+  set reach 0.0
+  foreach load $loads {
+    lassign [[sta::sta_to_db_inst [get_cells -of_objects $load]] getLocation] x y
+    set reach [expr {max($reach, (abs($x - $dx) + abs($y - $dy)) / double($dbu))}]
+  }
+  dict set touched [[sta::sta_to_db_net $in_net] getName] 1
+  if {$reach > $mend_trim_reach} {
+    replace_cell [get_cells $name] [lindex [get_lib_cells */$mend_trim_master] 0]
+    $inst setPlacementStatus PLACED
+    # a wider window than a new buffer's: with 3 um and two rows, four of
+    # the nine resized trim buffers found no legal site
+    mend_free_fill $inst 10 4
+    dict set touched [[sta::sta_to_db_net $out_net] getName] 1
+    incr resized
+    puts $log [format "trim buffer %s: %d loads up to %.1f um from the driver of %s, now %s" $name \
+      [llength $loads] $reach [get_full_name $in_net] $mend_trim_master]
+    continue
+  }
+  foreach load $loads {
+    disconnect_pin [get_full_name $out_net] [get_full_name $load]
+    connect_pin [get_full_name $in_net] [get_full_name $load]
+  }
+  delete_instance $name
+  delete_net [get_full_name $out_net]
+  incr removed
+  puts $log [format "trim buffer %s taken out, %d loads up to %.1f um from the driver of %s, clocked from it" \
+    $name [llength $loads] $reach [get_full_name $in_net]]
+}
+puts "mend: $removed trim buffers taken out, $resized resized to $mend_trim_master"
+# the legalizer is set up before the first hold buffer, since insert_buffer
+# places a buffer with one load at once (skew.tcl)
+detailed_placement
+mend_port_spread "port registers after, changed nets without wires" $port_registers $log
+
+# --- 2. hold ----------------------------------------------------------------
+# the test modes' constraints, with function mode on the tree
+foreach mode $hold_modes {
+  read_mode_constraints $mode
+}
+set hold_scenes [concat fast [lmap mode $hold_modes {format %s_fast $mode}]]
 set counts {}
 foreach limit {0 2 4 6 8} {
-  lappend counts [format "%d under %d ps" [llength [find_timing_paths -path_delay min -scenes fast \
-    -group_path_count 100000 -endpoint_path_count 1 -slack_max $limit]] $limit]
+  set names [lmap path [find_timing_paths -path_delay min -scenes $hold_scenes -group_path_count 100000 \
+    -endpoint_path_count 1 -slack_max $limit] {get_full_name [get_property $path endpoint]}]
+  lappend counts [format "%d under %d ps" [llength [lsort -unique $names]] $limit]
 }
 puts $log "hold endpoints at FF before the buffers: [join $counts {, }]"
 set hold_index 0
 for {set round 0} {$round < $mend_hold_rounds} {incr round} {
   set misses {}
-  foreach path [find_timing_paths -path_delay min -scenes fast -group_path_count 100000 -endpoint_path_count 1 \
-    -slack_max [expr {$mend_hold_target - 1e-3}]] {
-    lappend misses [list [get_full_name [get_property $path endpoint]] [get_property $path slack]]
+  foreach path [find_timing_paths -path_delay min -scenes $hold_scenes -group_path_count 100000 \
+    -endpoint_path_count 1 -slack_max [expr {$mend_hold_target - 1e-3}]] {
+    set name [get_full_name [get_property $path endpoint]]
+    set slack [get_property $path slack]
+    if {![dict exists $misses $name] || $slack < [dict get $misses $name]} {
+      dict set misses $name $slack
+    }
   }
   set added 0
-  foreach miss $misses {
-    lassign $miss name slack
+  dict for {name slack} $misses {
     if {[get_ports -quiet $name] ne ""} {
       puts $log [format "hold round %d %s %.1f ps: a port, left" $round $name $slack]
       continue
@@ -315,14 +369,14 @@ for {set round 0} {$round < $mend_hold_rounds} {incr round} {
     incr hold_index
     incr added
   }
-  puts [format "mend: hold round %d, %d endpoints under %.1f ps at FF, %d buffers" $round [llength $misses] \
+  puts [format "mend: hold round %d, %d endpoints under %.1f ps at FF, %d buffers" $round [dict size $misses] \
     $mend_hold_target $added]
   if {!$added} {
     break
   }
 }
 puts $log [format "hold: %d buffers, worst hold %.1f ps at FF with the new nets unrouted" $hold_index \
-  [scene_slack fast min]]
+  [tcl::mathfunc::min {*}[lmap scene $hold_scenes {scene_slack $scene min}]]]
 
 detailed_placement
 foreach name $locked {
@@ -414,7 +468,6 @@ write_db $out/mend.odb
 # the result, extracted again
 mend_read_extracted $out/mend.odb $out/mend.spef
 report_corners mend $out/mend_slack.txt
-report_clock_tree mend $out/mend_clock.txt
 mend_port_spread "port registers after, extracted" $port_registers $log
 close $log
 puts "mend: [sta::endpoint_violation_count max] setup and [sta::endpoint_violation_count min] hold endpoints open"
