@@ -43,11 +43,13 @@ set_clock_uncertainty -setup 25 [all_clocks]
 set_clock_uncertainty -hold 10 [all_clocks]
 
 # test controls
-# scan_mode and scan_en are static in every mode: func holds both low, shift
-# holds both high, and capture holds scan_mode high with shift disabled.
-set scan_levels [dict create func {0 0} shift {1 1} capture {1 0}]
-set_case_analysis [lindex [dict get $scan_levels $mode] 0] [get_ports scan_mode]
-set_case_analysis [lindex [dict get $scan_levels $mode] 1] [get_ports scan_en]
+# scan_mode is static in every mode: low in func, high in shift and capture.
+# scan_en is held low in func and capture, and is timed as an input in shift,
+# from the port to every SE pin and clock gate test enable it drives.
+set_case_analysis [expr {$mode eq "func" ? 0 : 1}] [get_ports scan_mode]
+if {$mode ne "shift"} {
+  set_case_analysis 0 [get_ports scan_en]
+}
 
 # on-chip variation
 set_timing_derate -early 0.95
