@@ -103,8 +103,8 @@ outputs change at the rising edge.
    * - ``scan_in``, ``scan_out``
      - in, out
      - 8
-     - Scan chains. Chain ``i`` runs through the top's segment ``i`` and then
-       chain ``i`` of slices 0 to 3.
+     - Scan chains. Chain ``i`` runs through chain ``i`` of slices 0 to 3
+       and then the top's segment ``i``.
 
 Data formats
 ------------
@@ -206,7 +206,8 @@ Each engine queue is written by bank ``q``, bank ``q + 4`` and the chunk dealer,
 under round-robin arbitration, so the order of words at an engine is free
 between those three sources. Words from one bank reach the engine in the order
 of that bank's decisions, and chunks of one slice reach each engine queue in the
-order in which they were dealt.
+order in which they were dealt. Activations that one port sends to one bank are
+decided in the order of acceptance.
 
 Latency
 ~~~~~~~
@@ -300,7 +301,9 @@ with ``apb_pslverr`` high and changes nothing.
      - ``STATUS``
      - RO
      - (snapshot)
-     - Bit 0 ``READY``: the update ports are open. Bit 1 ``CLEAR_BUSY``.
+     - Bit 0 ``READY``: the update ports are open. Bit 1 ``CLEAR_BUSY``: a
+       clear taken by the core is running (the sweep after a core reset shows
+       only as ``READY`` 0).
        Bit 2 ``BIST_BUSY``. Bit 3 ``CFG_PENDING``: the core does not yet hold
        the configuration written last.
    * - 0x020
@@ -378,7 +381,8 @@ after an APB reset and after a core reset. ``STATUS.CFG_PENDING`` is high from
 the write until the core holds the new values. A new ``THRESHOLD`` applies to
 every activation accepted after ``CFG_PENDING`` has been read low; activations
 accepted between the write and that read may be judged with either value. The
-same holds for ``CHUNK_LEN`` and the first chunk of a vertex.
+same holds for ``CHUNK_LEN`` and the first chunk of a vertex. An activation is
+judged with the ``THRESHOLD`` that the core holds when its bank decides.
 
 Commands
 ~~~~~~~~
@@ -396,12 +400,15 @@ until no activation is between ingress and the engine queues, and then runs it.
   parallel, records a pass or a fail for each, leaves every bitmap bank cleared
   and every queue empty, and opens the ports. The test takes 2,560 cycles, the
   length of March C- on a 256-word bank (ten operations a word).
-  ``BIST_CTRL.DONE`` stays high until the next start or reset.
+  ``BIST_CTRL.DONE`` stays high until the next start or core reset. An APB
+  reset alone leaves ``BUSY``, ``DONE``, ``FAIL``, ``BIST_FAIL_LO`` and
+  ``BIST_FAIL_HI`` as they are.
 
 A command that is pending when either side is reset is dropped, not run. If the
 core is reset while a command write waits, the write completes after the core
-reset is released and the command is dropped. A command write that is under way
-when ``apb_presetn`` is asserted may still be taken by the core and then runs to
+reset is released and the command is dropped. A command write that begins during
+a core reset completes after the release and is dropped. A command write that is
+under way when ``apb_presetn`` is asserted may still be taken by the core and then runs to
 its end; ``upd_ready`` falling tells the two outcomes apart.
 
 Resets
@@ -429,7 +436,7 @@ more register stage.
        keep their values; snapshot reads wait for the release. A pending
        command is dropped.
    * - ``apb_presetn`` alone
-     - The APB registers return to their reset values and the core adopts
+     - The read-write registers return to their reset values and the core adopts
        them through the configuration transfer. An APB access in progress is
        abandoned. Traffic continues. A command not yet taken by the core is
        dropped; one already taken runs to its end.
@@ -438,7 +445,8 @@ more register stage.
 
 The first transfer after a reset is accepted in the first cycle in which
 ``upd_ready`` is high, and the first APB access after ``apb_presetn`` is released
-completes normally.
+completes normally. An access that begins within two APB cycles of the release
+of ``apb_presetn`` may wait until the register block has left reset.
 
 fd_slice ports
 --------------

@@ -624,6 +624,10 @@ The width is two slices, the channel and two strips (116 + 12 + 116 + 10 + 10
    * - West
      - ``upd_valid``, ``upd_data``, ``upd_ready``
      - 528
+   * - West, around the spine
+     - ``core_clk``, ``core_rst_n``, ``scan_mode``, ``scan_en``,
+       ``scan_in``, ``scan_out``
+     - 20
    * - North
      - ``eng_*`` of engines 0 to 7
      - 528
@@ -633,10 +637,6 @@ The width is two slices, the channel and two strips (116 + 12 + 116 + 10 + 10
    * - East
      - APB
      - 83
-   * - East
-     - ``core_clk``, ``core_rst_n``, ``scan_mode``, ``scan_en``,
-       ``scan_in``, ``scan_out``
-     - 20
    * - Slice, spine edge
      - Crossbar lanes and wake (133), chunks (66), split return (66),
        ``cfg_*`` (33), ``stat_*`` (23), clock and reset (2), scan (18)
@@ -691,7 +691,7 @@ absorbs that growth, and hanging the macros' clock pins on the register tree
 after clock tree synthesis reduces it. The spine's utilization is low, because
 its height is set by its routing and not by its 26,000 cells.
 
-The top's clock tree is driven from ``core_clk`` on the east edge at the height
+The top's clock tree is driven from ``core_clk`` on the west edge at the height
 of the spine. It reaches the spine's root gate and the clock pin of each slice,
 and the top's own registers are delayed to match the slices' registers.
 
@@ -791,8 +791,8 @@ Scan and memory test
 --------------------
 
 Each slice has 8 balanced chains, and the top has 8 balanced chains of its own
-flip-flops. At the top, chain ``i`` runs from ``scan_in[i]`` through the top's
-segment ``i`` and then chain ``i`` of slices 0, 1, 2 and 3 to ``scan_out[i]``.
+flip-flops. At the top, chain ``i`` runs from ``scan_in[i]`` through chain ``i`` of
+slices 0, 1, 2 and 3 and then the top's segment ``i`` to ``scan_out[i]``.
 Scan replacement and stitching are done by the project's scripts on the
 placed database, stitched by location. Shift runs at 100 MHz.
 
