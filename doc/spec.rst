@@ -78,10 +78,11 @@ cycles, which is the specification's limit.
      - Stage
      - Place
    * - 0
-     - Transfer at the update port into the ingress buffer
+     - Transfer at the update port into the ingress buffer, or a range error
+       dropped and counted
      - Top, west end of the spine
    * - 1
-     - Range check, owner decode, round-robin grant of up to two per slice
+     - Owner decode, round-robin grant of up to two per slice
      - Top, west end of the spine
    * - 2
      - Spine crossing to the crossbar output register of the owning slice
@@ -146,8 +147,10 @@ therefore has a four-entry ingress buffer, and the entry behind the head is
 offered too when it belongs to another slice than the head. In each slice the
 heads are granted first, and second entries take the lanes that the heads leave
 free, so a port can send its head and its second entry in one cycle to two
-slices. Two activations of one vertex have the same owner, so taking the second
-entry never reorders them.
+slices. A second entry that leaves alone takes the head's place, and the entry
+behind it is offered in the next cycle. Two activations of one vertex have the
+same owner, so taking the second entry never reorders them. A range error takes
+no place in the buffer.
 
 Chunking also limits the rate. If a share ``h`` of the survivors is split into
 ``c`` chunks on average, the cutter caps the rate at ``4 / (h c)``. The workload

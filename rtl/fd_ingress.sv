@@ -11,23 +11,25 @@ module fd_ingress
 
   output logic [NUM_PORTS-1:0]      head_valid,
   output logic [4*NUM_PORTS-1:0]    head_target,
-  output logic [NUM_PORTS-1:0]      head_range_error,
   output logic [NUM_PORTS-1:0]      second_valid,
   output logic [4*NUM_PORTS-1:0]    second_target,
-  output logic [NUM_PORTS-1:0]      second_range_error,
   input  logic [NUM_PORTS-1:0]      pop_head,
   input  logic [NUM_PORTS-1:0]      take_second,
   output logic [64*NUM_PORTS-1:0]   head_word,
   output logic [64*NUM_PORTS-1:0]   second_word,
 
   output logic                      not_empty,
-  output logic [3:0]                accepted
+  output logic [3:0]                accepted,
+  output logic [3:0]                range_errors
 );
 
   logic [NUM_PORTS-1:0] transfer;
+  logic [NUM_PORTS-1:0] range_drop;
   logic [NUM_PORTS-1:0] transferred;
+  logic [NUM_PORTS-1:0] dropped;
   logic [NUM_PORTS-1:0] port_not_empty;
   logic [3:0]           transfer_count;
+  logic [3:0]           drop_count;
 
   for (genvar p = 0; p < NUM_PORTS; p++) begin : g_port
     fd_ingress_port u_port (
@@ -39,35 +41,39 @@ module fd_ingress
       .upd_ready          (upd_ready[p]),
       .head_valid         (head_valid[p]),
       .head_target        (head_target[4*p +: 4]),
-      .head_range_error   (head_range_error[p]),
       .second_valid       (second_valid[p]),
       .second_target      (second_target[4*p +: 4]),
-      .second_range_error (second_range_error[p]),
       .pop_head           (pop_head[p]),
       .take_second        (take_second[p]),
       .head_word          (head_word[64*p +: 64]),
       .second_word        (second_word[64*p +: 64]),
       .transfer           (transfer[p]),
+      .range_drop         (range_drop[p]),
       .not_empty          (port_not_empty[p])
     );
   end
 
   assign not_empty = |port_not_empty;
 
-  // transfers of the cycle, registered straight from the ports, counted a
-  // cycle later and added to ACCEPTED one cycle after that
+  // transfers and range errors of the cycle, registered straight from the
+  // ports, counted a cycle later and added to ACCEPTED and RANGE_ERRORS one
+  // cycle after that
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       transferred <= '0;
+      dropped <= '0;
     end else begin
       transferred <= transfer;
+      dropped <= range_drop;
     end
   end
 
   always_comb begin
     transfer_count = '0;
+    drop_count = '0;
     for (int p = 0; p < NUM_PORTS; p++) begin
       transfer_count = transfer_count + {3'b000, transferred[p]};
+      drop_count = drop_count + {3'b000, dropped[p]};
     end
   end
 
@@ -76,6 +82,14 @@ module fd_ingress
       accepted <= '0;
     end else if (transfer_count != '0 || accepted != '0) begin
       accepted <= transfer_count;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      range_errors <= '0;
+    end else if (drop_count != '0 || range_errors != '0) begin
+      range_errors <= drop_count;
     end
   end
 

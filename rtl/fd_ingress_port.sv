@@ -11,16 +11,15 @@ module fd_ingress_port
 
   output logic        head_valid,
   output logic [3:0]  head_target,
-  output logic        head_range_error,
   output logic        second_valid,
   output logic [3:0]  second_target,
-  output logic        second_range_error,
   input  logic        pop_head,
   input  logic        take_second,
   output logic [63:0] head_word,
   output logic [63:0] second_word,
 
   output logic        transfer,
+  output logic        range_drop,
   output logic        not_empty
 );
 
@@ -30,10 +29,13 @@ module fd_ingress_port
   logic [1:0]       write_pointer;
   logic [1:0]       read_pointer;
   logic [2:0]       count;
-  logic             hole;
 
+  logic             range_error;
+  logic             keep;
+  logic             move_head;
+  logic [63:0]      moved_word;
+  logic [DEPTH-1:0] entry_load;
   logic [1:0]       second_pointer;
-  logic [DEPTH-1:0] range_error;
   logic [DEPTH-1:0] head_select;
   logic [DEPTH-1:0] second_select;
   logic [2:0]       pop_select;
@@ -50,37 +52,47 @@ module fd_ingress_port
   logic [3:0]       second_next;
   logic             control_enable;
 
+  // range errors are dropped at the transfer and take no place in the buffer
   assign transfer = upd_valid && upd_ready;
+  assign range_error = |upd_data[31:VERTEX_BITS];
+  assign keep = transfer && !range_error;
+  assign range_drop = transfer && range_error;
   assign not_empty = (count != '0);
-
-  // buffer write
-  // The entries are on the trunk clock and load on the transfer itself, so the
-  // first activation after idle is held before the spine gate has opened.
-  always_ff @(posedge clk) begin
-    for (int e = 0; e < DEPTH; e++) begin
-      if (transfer && write_pointer == e[1:0]) begin
-        entry[e] <= upd_data;
-      end
-    end
-  end
 
   // head and the entry behind it
   // Their owning slices are kept one-hot in registers of their own, so that
-  // arbitration starts from flip-flops; range errors are needed only late.
-  always_comb begin
-    for (int e = 0; e < DEPTH; e++) begin
-      range_error[e] = |entry[e][31:VERTEX_BITS];
-    end
-  end
-
+  // arbitration starts from flip-flops.
   assign second_pointer = read_pointer + 2'd1;
   assign head_valid = (count != '0);
-  assign head_range_error = range_error[read_pointer];
-  assign second_range_error = range_error[second_pointer];
 
   // a second entry is offered only to another slice than the head's, which keeps
   // the order of activations to one slice and so to one vertex
-  assign second_valid = (count >= 3'd2) && !hole && (second_target != head_target);
+  assign second_valid = (count >= 3'd2) && (second_target != head_target);
+
+  // buffer write
+  // The entries are on the trunk clock and load on the transfer itself, so the
+  // first activation after idle is held before the spine gate has opened. When
+  // the second entry leaves ahead of its head, the head moves into its place and
+  // the buffer stays in order without a gap. The entry behind the head loads
+  // whenever a second is offered, so the late grant selects only the data and
+  // never reaches the entry's clock gate; without the move it reloads its own
+  // word.
+  assign move_head = take_second && !pop_head;
+  assign moved_word = move_head ? head_word : second_word;
+
+  always_comb begin
+    for (int e = 0; e < DEPTH; e++) begin
+      entry_load[e] = (transfer && write_pointer == e[1:0]) || (second_valid && second_pointer == e[1:0]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < DEPTH; e++) begin
+      if (entry_load[e]) begin
+        entry[e] <= (transfer && write_pointer == e[1:0]) ? upd_data : moved_word;
+      end
+    end
+  end
 
   // both candidate words come from the registered read pointer, so neither
   // depends on this cycle's grants
@@ -104,21 +116,23 @@ module fd_ingress_port
 
   // pointers and owner targets
   // The grants arrive late in the cycle, so every next value is formed for
-  // each pop count (none, the head, or two entries) and the grants only pick
+  // each count of entries leaving (none, one or two) and the grants only pick
   // one. Head and second can leave together, since they go to different slices.
-  assign pop_select[0] = !pop_head;
-  assign pop_select[1] = pop_head && !(hole || take_second);
-  assign pop_select[2] = pop_head && (hole || take_second);
+  // A second that leaves alone takes the head's place, so the head's owner stays.
+  assign pop_select[0] = !pop_head && !take_second;
+  assign pop_select[1] = pop_head != take_second;
+  assign pop_select[2] = pop_head && take_second;
 
   always_comb begin
     for (int n = 0; n < 3; n++) begin
       kept[n] = count - 3'(n);
-      count_after[n] = kept[n] + {2'b00, transfer};
+      count_after[n] = kept[n] + {2'b00, keep};
       ready_after[n] = open_next && (count_after[n] < DEPTH[2:0]);
       pointer_after[n] = read_pointer + 2'(n);
-      head_after[n] = (kept[n] == 3'd0) ? (transfer ? owner(upd_data[1:0]) : 4'd0) : owner(entry[pointer_after[n]][1:0]);
+      head_after[n] = (kept[n] == 3'd0) ? (keep ? owner(upd_data[1:0]) : 4'd0) : owner(entry[pointer_after[n]][1:0]);
       second_after[n] = (kept[n] == 3'd1) ? owner(upd_data[1:0]) : owner(entry[pointer_after[n] + 2'd1][1:0]);
     end
+    head_after[1] = move_head ? head_target : head_after[1];
   end
 
   always_comb begin
@@ -147,15 +161,13 @@ module fd_ingress_port
       write_pointer <= '0;
       read_pointer <= '0;
       count <= '0;
-      hole <= 1'b0;
       upd_ready <= 1'b0;
       head_target <= '0;
       second_target <= '0;
     end else if (control_enable) begin
-      write_pointer <= write_pointer + {1'b0, transfer};
+      write_pointer <= write_pointer + {1'b0, keep};
       read_pointer <= read_pointer_next;
       count <= count_next;
-      hole <= !pop_head && (hole || take_second);
       upd_ready <= ready_next;
       head_target <= head_next;
       second_target <= second_next;

@@ -40,11 +40,9 @@ module fd_top
   // ingress and crossbar
   logic                       open_next;
   logic [NUM_PORTS-1:0]       head_valid;
-  logic [NUM_PORTS-1:0]       head_range_error;
   logic [4*NUM_PORTS-1:0]     head_target;
   logic [NUM_PORTS-1:0]       second_valid;
   logic [4*NUM_PORTS-1:0]     second_target;
-  logic [NUM_PORTS-1:0]       second_range_error;
   logic [64*NUM_PORTS-1:0]    head_word;
   logic [64*NUM_PORTS-1:0]    second_word;
   logic [NUM_PORTS-1:0]       pop_head;
@@ -157,17 +155,16 @@ module fd_top
     .upd_data           (upd_data),
     .upd_ready          (upd_ready),
     .head_valid         (head_valid),
-    .head_range_error   (head_range_error),
     .head_target        (head_target),
     .second_valid       (second_valid),
     .second_target      (second_target),
-    .second_range_error (second_range_error),
     .pop_head           (pop_head),
     .take_second        (take_second),
     .head_word          (head_word),
     .second_word        (second_word),
     .not_empty          (ingress_not_empty),
-    .accepted           (accepted_step)
+    .accepted           (accepted_step),
+    .range_errors       (range_error_step)
   );
 
   fd_xbar u_xbar (
@@ -175,11 +172,9 @@ module fd_top
     .clk                (spine_clk),
     .rst_n              (core_reset_n),
     .head_valid         (head_valid),
-    .head_range_error   (head_range_error),
     .head_target        (head_target),
     .second_valid       (second_valid),
     .second_target      (second_target),
-    .second_range_error (second_range_error),
     .pop_head           (pop_head),
     .take_second        (take_second),
     .head_word          (head_word),
@@ -190,7 +185,6 @@ module fd_top
     .xbar_valid         (xbar_valid),
     .xbar_data          (xbar_data),
     .xbar_credit        (xbar_credit),
-    .range_errors       (range_error_step),
     .active             (xbar_active),
     .idle               (xbar_idle)
   );

@@ -7,10 +7,8 @@ module fd_xbar
 
   input  logic [NUM_PORTS-1:0]          head_valid,
   input  logic [4*NUM_PORTS-1:0]        head_target,
-  input  logic [NUM_PORTS-1:0]          head_range_error,
   input  logic [NUM_PORTS-1:0]          second_valid,
   input  logic [4*NUM_PORTS-1:0]        second_target,
-  input  logic [NUM_PORTS-1:0]          second_range_error,
   output logic [NUM_PORTS-1:0]          pop_head,
   output logic [NUM_PORTS-1:0]          take_second,
   input  logic [64*NUM_PORTS-1:0]       head_word,
@@ -24,7 +22,6 @@ module fd_xbar
   output logic [128*NUM_SLICES-1:0]     xbar_data,
   input  logic [2*NUM_SLICES-1:0]       xbar_credit,
 
-  output logic [3:0]                    range_errors,
   output logic                          active,
   output logic                          idle
 );
@@ -59,11 +56,7 @@ module fd_xbar
 
   logic [NUM_PORTS-1:0]  head_granted;
   logic [NUM_PORTS-1:0]  second_granted;
-  logic [SOURCES-1:0]    source_range_error;
-  logic [NUM_PORTS-1:0]  head_dropped;
-  logic [NUM_PORTS-1:0]  second_dropped;
   logic [63:0]           lane_word [NUM_SLICES][2];
-  logic [3:0]            range_drop_count;
 
   logic [1:0]            stage_valid [NUM_SLICES];
   logic [SOURCES-1:0]    stage_select [NUM_SLICES][2];
@@ -151,13 +144,10 @@ module fd_xbar
   assign pop_head = head_granted;
   assign take_second = second_granted;
 
-  // granted entries with a range error are dropped here
-  assign source_range_error = {second_range_error, head_range_error};
-
   always_comb begin
     for (int s = 0; s < NUM_SLICES; s++) begin
       for (int l = 0; l < 2; l++) begin
-        lane_send[s][l] = |(lane_select[s][l] & ~source_range_error);
+        lane_send[s][l] = |lane_select[s][l];
       end
     end
   end
@@ -211,7 +201,7 @@ module fd_xbar
       for (int s = 0; s < NUM_SLICES; s++) begin
         for (int l = 0; l < 2; l++) begin
           stage_valid[s][l] <= lane_send[s][l];
-          stage_select[s][l] <= lane_select[s][l] & ~source_range_error;
+          stage_select[s][l] <= lane_select[s][l];
         end
       end
     end
@@ -315,33 +305,6 @@ module fd_xbar
     end
   end
 
-  // range errors, counted a cycle after the grant and added to RANGE_ERRORS
-  // one cycle later
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      head_dropped <= '0;
-      second_dropped <= '0;
-    end else begin
-      head_dropped <= head_granted & head_range_error;
-      second_dropped <= second_granted & second_range_error;
-    end
-  end
-
-  always_comb begin
-    range_drop_count = '0;
-    for (int p = 0; p < NUM_PORTS; p++) begin
-      range_drop_count = range_drop_count + {3'b000, head_dropped[p]} + {3'b000, second_dropped[p]};
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      range_errors <= '0;
-    end else if (range_drop_count != '0 || range_errors != '0) begin
-      range_errors <= range_drop_count;
-    end
-  end
-
   // activity for the spine gate, and the drain condition for commands
   always_comb begin
     idle = 1'b1;
@@ -355,11 +318,11 @@ module fd_xbar
         end
       end
     end
-    if (xbar_valid != '0 || head_dropped != '0 || second_dropped != '0) begin
+    if (xbar_valid != '0) begin
       idle = 1'b0;
     end
   end
 
-  assign active = !idle || (xbar_wake != '0) || (range_errors != '0);
+  assign active = !idle || (xbar_wake != '0);
 
 endmodule
