@@ -60,5 +60,9 @@ set route_adjustment 0.25
 # setup at SS from +5.2 to -36.1 ps in the route stage (worst on an engine
 # queue's write data): setup is repaired once more after them.
 set route_setup_after_legalize 1
+# Hold is repaired in shift too, where scan_en is timed from its port: on the
+# stitched database the nearest SE pins were reached 11.6 ps after the port at
+# FF, against the registers' spread of clock arrival about their mean.
+set hold_modes {shift}
 set fill_cells {DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx2_ASAP7_75t_R
   DECAPx1_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
