@@ -61,6 +61,10 @@ file renamed over the old one leaves a running stage reading the old.
    * - eco
      - ``eco.tcl``
      - see below
+   * - mend (top only)
+     - ``mend.tcl``
+     - late port registers' trim buffers out, hold buffers, the ECO stage's
+       marker nets routed again (see below)
    * - final, gds, views
      - ``final.tcl``, ``gds.py``, ``abstract.tcl``, ``views.tcl``
      - checks, DEF, netlist, SPEF, reports as sign-off reads the layout; GDS;
@@ -271,3 +275,46 @@ at +9.6 ps (run record ECO routing and the slice's hold).
 
 With no hold endpoint to mend, or with the buffer round off, the routed
 database passes on with the swaps alone, its wires unchanged.
+
+Mend stage (top)
+----------------
+
+``flow/mend.tcl`` runs on the top's ECO stage database, ahead of the final
+stage (``make top-mend``). It reads the extracted layout, makes three repairs
+that the stages before it leave open on the top, and routes them.
+
+Port registers that arrive late on the routed wires come first. The tree
+stage balances the registers on port paths on placement parasitics, partly
+with trim buffers (``clock_trim_*``). A trim buffer whose port registers
+arrive more than ``mend_port_guard`` (0.8) of the port window (5% of the
+period) after the registers' mean at a loaded corner is taken out, and its
+loads are clocked from the net that fed it. Where a load lies farther than
+``mend_trim_reach`` (25 um) from that net's driver, the trim buffer is resized
+to ``mend_trim_master`` (BUFx12f) instead, because taking it out left three
+registers at 66.1 ps of clock slew at TT in an earlier form of the stage. The
+tree's own buffers are kept.
+
+Hold at FF is then mended in function mode and in the test modes that the
+level lists (``hold_modes``). Each endpoint under ``mend_hold_target`` (4 ps)
+gets a buffer at its pin, one at a time and timed again after each, in up to
+four rounds, as long as its setup slack at SS keeps ``mend_setup_cost`` (18 ps)
+a buffer over the setup margin. The changed nets carry no wire in that timing,
+which reads the data early and the new buffers short, so the estimate errs
+toward more hold delay. Room is made by taking out the fill cells within 3 um
+and two rows of the endpoint's cell. Every other cell is locked while the rows
+are legalized, and the gaps are filled again with filler cells only, since
+decap cells placed anew had landed under routed M1 wires.
+
+At the fast corner the stage reads the slice by its early view, whose
+clock-to-output gives each output's earliest arrival. The view that the other
+stages read there takes each output's latest path (10.2 to 14.7 ps later at
+FF), so their hold on the slices' outputs reads high. Sign-off of the top reads
+the same early view at FF (``signoff/fd_top.toml``).
+
+Last, the wires of the nets named in the ECO stage's last marker report
+(``eco_drc.rpt``) are destroyed with those of every net that the first two
+repairs changed. The tree's non-default rules come off as in the ECO stage,
+and the router runs up to ``mend_route_end_iter`` (16) passes, with the ECO
+stage's retry after DRT-1231. The result is extracted and reported in
+``mend_slack.txt``, ``mend_clock.txt`` and ``mend.txt`` (the port registers'
+spread).
