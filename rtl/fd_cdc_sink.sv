@@ -14,6 +14,8 @@ module fd_cdc_sink (
     .sync_out(req_seen)
   );
 
+  // A reset holds ack low under a high request, so take is high in every reset
+  // cycle. A sink that loads data kept out of reset gives rst_n as accept.
   assign take = req_seen && !ack && accept;
 
   always_ff @(posedge clk) begin

@@ -146,11 +146,14 @@ module fd_top_control
     .take     (command_take)
   );
 
+  // The snapshot is taken only out of reset. A reset holds the acknowledge low
+  // under a high request, and the word must not change while an acknowledge
+  // raised before the reset is still crossing.
   fd_cdc_sink u_snapshot_sink (
     .clk      (clk),
     .rst_n    (rst_n),
     .req_async(snapshot_req),
-    .accept   (1'b1),
+    .accept   (rst_n),
     .req_seen (),
     .ack      (snapshot_ack),
     .take     (snapshot_take)
