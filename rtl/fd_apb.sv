@@ -54,8 +54,9 @@ module fd_apb
   logic                      config_needed;
   logic                      clear_busy;
   logic                      bist_busy;
-  logic                      bist_done;
+  logic                      bist_pass;
   logic                      bist_fail;
+  logic                      bist_done;
 
   logic                      transfer_seen;
   logic [9:0]                word;
@@ -82,13 +83,16 @@ module fd_apb
   logic                      snapshot_start;
 
   // core status, each bit a level of its own
+  // The BIST result crosses one-hot as pass and fail, so DONE is their OR.
   fd_sync #(
     .WIDTH(6)
   ) u_status_sync (
     .clk     (clk),
     .async_in(core_status),
-    .sync_out({bist_fail, bist_done, bist_busy, clear_busy, config_needed, core_up})
+    .sync_out({bist_fail, bist_pass, bist_busy, clear_busy, config_needed, core_up})
   );
+
+  assign bist_done = bist_pass || bist_fail;
 
   // address decode
   // An access phase seen in IDLE is taken as well: its setup phase fell in the
@@ -112,7 +116,7 @@ module fd_apb
       10'h003: plain_data = {28'd0, credit_init};
       10'h004: plain_data = {30'd0, clock_on, root_gate_enable};
       10'h005: plain_data = {31'd0, clear_busy};
-      10'h006: plain_data = {29'd0, bist_fail && bist_done, bist_done, bist_busy};
+      10'h006: plain_data = {29'd0, bist_fail, bist_done, bist_busy};
       10'h007: begin
         read_only = 1'b1;
         is_snapshot = 1'b1;

@@ -72,8 +72,9 @@ module fd_top_control
   logic                        command_is_bist;
   logic                        clear_busy;
   logic                        bist_busy;
-  logic                        bist_finished;
+  logic                        bist_passed;
   logic                        bist_failed;
+  logic                        bist_finished;
   logic                        send_stage;
   logic                        config_stage;
 
@@ -206,7 +207,7 @@ module fd_top_control
       command_is_bist <= 1'b0;
       clear_busy <= 1'b0;
       bist_busy <= 1'b0;
-      bist_finished <= 1'b0;
+      bist_passed <= 1'b0;
       bist_failed <= 1'b0;
     end else begin
       open <= open_next;
@@ -228,7 +229,7 @@ module fd_top_control
             clear_busy <= !command_bist;
             bist_busy <= command_bist;
             if (command_bist) begin
-              bist_finished <= 1'b0;
+              bist_passed <= 1'b0;
               bist_failed <= 1'b0;
             end
           end
@@ -250,14 +251,16 @@ module fd_top_control
             state <= command_is_bist ? CONTROL_RESULT : CONTROL_REOPEN;
           end
         end
-        // the fail flag settles a cycle ahead of done, and done ahead of busy, so
-        // that the APB side never sees done with a stale fail or neither flag
+        // The result is kept one-hot, passed or failed, so that a start, a result
+        // and a reset each change one synchronizer bit and the APB side never
+        // pairs done with a stale fail. Done leads busy by two cycles, more than
+        // the crossing's set_max_delay.
         CONTROL_RESULT: begin
+          bist_passed <= !(|macro_fail);
           bist_failed <= |macro_fail;
           state <= CONTROL_REPORT;
         end
         CONTROL_REPORT: begin
-          bist_finished <= 1'b1;
           state <= CONTROL_REOPEN;
         end
         default: begin
@@ -292,6 +295,7 @@ module fd_top_control
 
   // snapshots
   assign macro_fail = {bist_fail, slice_bist_fail};
+  assign bist_finished = bist_passed || bist_failed;
 
   always_comb begin
     case (snapshot_select)
@@ -314,7 +318,7 @@ module fd_top_control
     end
   end
 
-  assign core_status = {bist_failed, bist_finished, bist_busy, clear_busy, !config_loaded, core_up};
+  assign core_status = {bist_failed, bist_passed, bist_busy, clear_busy, !config_loaded, core_up};
 
   assign busy = (state != CONTROL_OPEN) || config_seen || command_seen || config_stage || send_stage ||
                 cfg_valid || cfg_clear || cfg_bist;

@@ -93,7 +93,7 @@ reason = "request and acknowledge of the four-phase handshakes for configuration
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_control.bist_busy_reg", "u_control.bist_failed_reg", "u_control.bist_finished_reg", "u_control.clear_busy_reg", "u_control.config_loaded_reg", "u_control.core_up_reg"]
+from = ["u_control.bist_busy_reg", "u_control.bist_failed_reg", "u_control.bist_passed_reg", "u_control.clear_busy_reg", "u_control.config_loaded_reg", "u_control.core_up_reg"]
 reason = "core status levels, read by the APB side as STATUS bits; each changes at most once per command"
 
 [[crossing]]
