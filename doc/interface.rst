@@ -354,9 +354,11 @@ Wait states
 ~~~~~~~~~~~
 
 Reads of ``ID`` and of the read-write registers, and writes of configuration,
-complete in the first access cycle. ``CLEAR`` and ``BIST_CTRL`` read back the
-state of the command as the APB domain sees it, so after an APB reset alone they
-show a command that the core is still running. ``BIST_FAIL_LO`` and
+complete in the first access cycle, during a core reset too. ``CLEAR`` and
+``BIST_CTRL`` read back the state of the command as the APB domain sees it, so
+after an APB reset alone they show a command that the core is still running,
+and in the first APB cycles of a core reset they show either the state before
+it or 0. ``BIST_FAIL_LO`` and
 ``BIST_FAIL_HI`` read 0 until a BIST has ended, and ``BIST_CTRL.FAIL`` is 0
 while ``DONE`` is 0.
 
@@ -364,8 +366,10 @@ A read of ``STATUS``, ``BIST_FAIL_LO``, ``BIST_FAIL_HI`` or a counter asks the
 core for a snapshot and holds ``apb_pready`` low until it arrives. The snapshot
 is taken after the access began, so a counter read lies between its values at
 the start and at the end of the access, taking into account the counting delay
-given above. During a core reset the read completes
-after the reset is released.
+given above. A read whose snapshot the core has already sent when a core reset
+begins can complete in the first APB cycles of the reset, with that snapshot.
+Any other read of these registers during a core reset completes after the
+release, with a snapshot taken after it.
 
 A write of 1 to ``CLEAR`` or ``BIST_CTRL`` bit 0 holds ``apb_pready`` low until
 the core has taken the command and closed the update ports. No activation is
@@ -407,7 +411,10 @@ until no activation is between ingress and the engine queues, and then runs it.
 A command that is pending when either side is reset is dropped, not run. If the
 core is reset while a command write waits, the write completes after the core
 reset is released and the command is dropped. A command write that begins during
-a core reset completes after the release and is dropped. A command write that is
+a core reset completes after the release and is dropped. A command write whose
+command the core had already taken when a core reset begins can complete in the
+first APB cycles of the reset, and the reset ends the command: its sweep
+stands in for a clear, and a BIST leaves no result. A command write that is
 under way when ``apb_presetn`` is asserted may still be taken by the core and then runs to
 its end; ``upd_ready`` falling tells the two outcomes apart.
 
