@@ -25,7 +25,7 @@ Modes
      - 10 ns on ``apb_pclk``, asynchronous to ``core_clk``
    * - ``shift``
      - 1
-     - 1
+     - timed input
      - 10 ns
      - none, the APB domain runs on ``core_clk`` through the test clock mux
    * - ``capture``
@@ -33,6 +33,11 @@ Modes
      - 0
      - 10 ns
      - none, as in ``shift``
+
+In mode ``shift`` only ``scan_mode`` is held by case analysis. ``scan_en`` is
+timed as an input with the mode's 3 ns budget, from its port to every SE pin
+and clock gate test enable that it drives, so the shift paths and the paths
+of the functional data inputs are both timed in that mode.
 
 Mode ``capture`` is kept for the project's own timing of scan capture. It has
 no asynchronous clocks, so the paths from the APB registers to the core
@@ -124,4 +129,5 @@ Flow use
 
 The flow reads mode ``func`` and then frees ``scan_en`` with a false path from
 it, so that repair buffers the scan enable net, which case analysis would hide.
-Sign-off times that net in mode ``shift``.
+The levels' test-mode scenes (``hold_modes``) time that net in mode ``shift``
+and repair its hold, and sign-off times it there.

@@ -360,7 +360,7 @@ Clocks and modes
      - Replaced by ``core_clk`` through the test clock mux
 
 Mode ``func`` holds ``scan_mode`` and ``scan_en`` at 0, and mode ``shift``
-holds both at 1. In scan mode the APB clock mux selects ``core_clk``, the reset
+holds ``scan_mode`` at 1 and times ``scan_en`` as an input. In scan mode the APB clock mux selects ``core_clk``, the reset
 synchronizers are bypassed and the root and unit clock gates are forced open
 through their test enable. The leaf clock gates open on ``scan_en``, so every
 flip-flop is clocked while the chains shift. Setup uncertainty is 25 ps and
