@@ -24,30 +24,27 @@ module fd_ingress_port
 );
 
   localparam int DEPTH = 4;
+  localparam int CASES = 4;
 
   logic [63:0]      entry [DEPTH];
-  logic [1:0]       write_pointer;
-  logic [1:0]       read_pointer;
+  logic [1:0]       order [DEPTH];
   logic [2:0]       count;
 
   logic             range_error;
   logic             keep;
-  logic             move_head;
-  logic [63:0]      moved_word;
-  logic [DEPTH-1:0] entry_load;
-  logic [1:0]       second_pointer;
+  logic [1:0]       write_slot;
   logic [DEPTH-1:0] head_select;
   logic [DEPTH-1:0] second_select;
-  logic [2:0]       pop_select;
-  logic [2:0]       kept [3];
-  logic [2:0]       count_after [3];
-  logic             ready_after [3];
-  logic [1:0]       pointer_after [3];
-  logic [3:0]       head_after [3];
-  logic [3:0]       second_after [3];
+  logic [CASES-1:0] leave_select;
+  logic [1:0]       order_after [CASES][DEPTH];
+  logic [2:0]       kept [CASES];
+  logic [2:0]       count_after [CASES];
+  logic             ready_after [CASES];
+  logic [3:0]       head_after [CASES];
+  logic [3:0]       second_after [CASES];
+  logic [1:0]       order_next [DEPTH];
   logic [2:0]       count_next;
   logic             ready_next;
-  logic [1:0]       read_pointer_next;
   logic [3:0]       head_next;
   logic [3:0]       second_next;
   logic             control_enable;
@@ -59,47 +56,37 @@ module fd_ingress_port
   assign range_drop = transfer && range_error;
   assign not_empty = (count != '0);
 
+  // The entries stay where they were written, and order lists their slots from
+  // the head back, so an entry that leaves from behind the head leaves no gap.
+  // A transfer goes into the first free slot in that list.
+  assign write_slot = order[count[1:0]];
+
+  // buffer write
+  // The entries are on the trunk clock and load on the transfer itself, so the
+  // first activation after idle is held before the spine gate has opened.
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < DEPTH; e++) begin
+      if (transfer && write_slot == e[1:0]) begin
+        entry[e] <= upd_data;
+      end
+    end
+  end
+
   // head and the entry behind it
   // Their owning slices are kept one-hot in registers of their own, so that
   // arbitration starts from flip-flops.
-  assign second_pointer = read_pointer + 2'd1;
   assign head_valid = (count != '0);
 
   // a second entry is offered only to another slice than the head's, which keeps
   // the order of activations to one slice and so to one vertex
   assign second_valid = (count >= 3'd2) && (second_target != head_target);
 
-  // buffer write
-  // The entries are on the trunk clock and load on the transfer itself, so the
-  // first activation after idle is held before the spine gate has opened. When
-  // the second entry leaves ahead of its head, the head moves into its place and
-  // the buffer stays in order without a gap. The entry behind the head loads
-  // whenever a second is offered, so the late grant selects only the data and
-  // never reaches the entry's clock gate; without the move it reloads its own
-  // word.
-  assign move_head = take_second && !pop_head;
-  assign moved_word = move_head ? head_word : second_word;
-
+  // both candidate words come from the registered order, so neither depends on
+  // this cycle's grants
   always_comb begin
     for (int e = 0; e < DEPTH; e++) begin
-      entry_load[e] = (transfer && write_pointer == e[1:0]) || (second_valid && second_pointer == e[1:0]);
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    for (int e = 0; e < DEPTH; e++) begin
-      if (entry_load[e]) begin
-        entry[e] <= (transfer && write_pointer == e[1:0]) ? upd_data : moved_word;
-      end
-    end
-  end
-
-  // both candidate words come from the registered read pointer, so neither
-  // depends on this cycle's grants
-  always_comb begin
-    for (int e = 0; e < DEPTH; e++) begin
-      head_select[e] = (read_pointer == e[1:0]);
-      second_select[e] = (second_pointer == e[1:0]);
+      head_select[e] = (order[0] == e[1:0]);
+      second_select[e] = (order[1] == e[1:0]);
     end
     head_word = '0;
     second_word = '0;
@@ -114,39 +101,44 @@ module fd_ingress_port
     return 4'b0001 << slice;
   endfunction
 
-  // pointers and owner targets
+  // order, count and owner targets
   // The grants arrive late in the cycle, so every next value is formed for
-  // each count of entries leaving (none, one or two) and the grants only pick
-  // one. Head and second can leave together, since they go to different slices.
-  // A second that leaves alone takes the head's place, so the head's owner stays.
-  assign pop_select[0] = !pop_head && !take_second;
-  assign pop_select[1] = pop_head != take_second;
-  assign pop_select[2] = pop_head && take_second;
+  // each case (nothing leaves, the head, the second entry, or both) and the
+  // grants only pick one. Head and second can leave together, since they go to
+  // different slices. The slots that leave go to the back of the list.
+  assign leave_select[0] = !pop_head && !take_second;
+  assign leave_select[1] = pop_head && !take_second;
+  assign leave_select[2] = !pop_head && take_second;
+  assign leave_select[3] = pop_head && take_second;
 
   always_comb begin
-    for (int n = 0; n < 3; n++) begin
-      kept[n] = count - 3'(n);
-      count_after[n] = kept[n] + {2'b00, keep};
-      ready_after[n] = open_next && (count_after[n] < DEPTH[2:0]);
-      pointer_after[n] = read_pointer + 2'(n);
-      head_after[n] = (kept[n] == 3'd0) ? (keep ? owner(upd_data[1:0]) : 4'd0) : owner(entry[pointer_after[n]][1:0]);
-      second_after[n] = (kept[n] == 3'd1) ? owner(upd_data[1:0]) : owner(entry[pointer_after[n] + 2'd1][1:0]);
+    order_after[0] = order;
+    order_after[1] = '{order[1], order[2], order[3], order[0]};
+    order_after[2] = '{order[0], order[2], order[3], order[1]};
+    order_after[3] = '{order[2], order[3], order[0], order[1]};
+    for (int c = 0; c < CASES; c++) begin
+      kept[c] = count - ((c == 0) ? 3'd0 : (c == 3) ? 3'd2 : 3'd1);
+      count_after[c] = kept[c] + {2'b00, keep};
+      ready_after[c] = open_next && (count_after[c] < DEPTH[2:0]);
+      head_after[c] = (kept[c] == 3'd0) ? (keep ? owner(upd_data[1:0]) : 4'd0) : owner(entry[order_after[c][0]][1:0]);
+      second_after[c] = (kept[c] == 3'd1) ? owner(upd_data[1:0]) : owner(entry[order_after[c][1]][1:0]);
     end
-    head_after[1] = move_head ? head_target : head_after[1];
   end
 
   always_comb begin
     count_next = '0;
     ready_next = 1'b0;
-    read_pointer_next = '0;
     head_next = '0;
     second_next = '0;
-    for (int n = 0; n < 3; n++) begin
-      count_next = count_next | (count_after[n] & {3{pop_select[n]}});
-      ready_next = ready_next | (ready_after[n] & pop_select[n]);
-      read_pointer_next = read_pointer_next | (pointer_after[n] & {2{pop_select[n]}});
-      head_next = head_next | (head_after[n] & {4{pop_select[n]}});
-      second_next = second_next | (second_after[n] & {4{pop_select[n]}});
+    order_next = '{default: '0};
+    for (int c = 0; c < CASES; c++) begin
+      count_next = count_next | (count_after[c] & {3{leave_select[c]}});
+      ready_next = ready_next | (ready_after[c] & leave_select[c]);
+      head_next = head_next | (head_after[c] & {4{leave_select[c]}});
+      second_next = second_next | (second_after[c] & {4{leave_select[c]}});
+      for (int k = 0; k < DEPTH; k++) begin
+        order_next[k] = order_next[k] | (order_after[c][k] & {2{leave_select[c]}});
+      end
     end
   end
 
@@ -158,15 +150,15 @@ module fd_ingress_port
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      write_pointer <= '0;
-      read_pointer <= '0;
+      for (int k = 0; k < DEPTH; k++) begin
+        order[k] <= 2'(k);
+      end
       count <= '0;
       upd_ready <= 1'b0;
       head_target <= '0;
       second_target <= '0;
     end else if (control_enable) begin
-      write_pointer <= write_pointer + {1'b0, keep};
-      read_pointer <= read_pointer_next;
+      order <= order_next;
       count <= count_next;
       upd_ready <= ready_next;
       head_target <= head_next;
