@@ -1,49 +1,36 @@
 source $::env(FLOW_DIR)/backend.tcl
 
 # Mend: a top-only stage on the ECO stage's routed database, ahead of the
-# final stage. It reads the extracted layout and makes three repairs that the
-# stages before it leave open on the top, then routes the changes.
+# final stage. It reads the extracted layout, makes three repairs that the
+# stages before it leave open on the top, and routes the changes.
 #
 # 1. Port registers late on the routed wires. The tree stage balances the
-#    registers on port paths around the registers' mean on placement
-#    parasitics, partly with trim buffers. On the routed top rebuilt on the
-#    edited tree, sign-off read ingress entry registers up to 46.1 ps after
-#    the mean at SS against 5% of the period (41.65 ps), all of them below
-#    trim buffers or leaf buffers of the ingress gates. A trim buffer whose
-#    port registers arrive more than mend_port_guard of that window after the
-#    mean at a loaded corner is taken out, and its loads are clocked from the
-#    net that fed it, where they all lie within mend_trim_reach um of that
-#    net's driver; a trim buffer with a load farther off takes the stronger
-#    mend_trim_master instead. In the first form of this stage every such trim
-#    buffer was taken out, and the one whose loads lay 57.5 um from the
-#    driver above it gave three registers 66.1 ps of clock slew at TT against
-#    60 ps; on the ECO stage's extracted wires, the nine far trim buffers read
-#    up to 63.8 ps of clock slew at SS as BUFx4, and as BUFx12f 8 to 28 ps
-#    with the registers' clock 3 to 21 ps earlier. Only trim buffers
+#    registers on port paths around their mean on placement parasitics, partly
+#    with trim buffers. A trim buffer whose port registers arrive more than
+#    mend_port_guard of the port window after the mean at a loaded corner is
+#    taken out, and its loads are clocked from the net that fed it, where they
+#    all lie within mend_trim_reach um of that net's driver. A trim buffer with
+#    a load farther off takes the stronger mend_trim_master instead, because
+#    the long net left behind breaks the clock slew limit. Only trim buffers
 #    (clock_trim_*) are changed: they were put in as delay, while the tree's
 #    own buffers drive its branches.
 # 2. Hold at FF, in function mode and in the test modes that the level lists
 #    (hold_modes). Every endpoint under mend_hold_target ps gets a buffer at its
 #    pin, one at a time, timed again after each, where its setup slack at SS
 #    keeps mend_setup_cost ps a buffer. The ECO stage mends only endpoints
-#    under zero and counts each buffer from an estimate, which left two scan
-#    inputs at -0.3 ps.
+#    under zero and counts each buffer from an estimate.
 # 3. Routing markers. The wires of the nets named in the ECO stage's last
 #    marker report are destroyed, with those of every net that the first two
 #    repairs changed, and the router runs up to mend_route_end_iter passes,
-#    where the route stage stops after five: the ECO stage's routing of the
-#    rebuilt top ended at 13 markers, falling by 43 in its last pass.
+#    where the route stage stops after five.
 #
 # The new wires are extracted and reported at the end.
 #
 # At the fast corner the slice is read by its early view (flow/views.tcl),
-# whose clock-to-output tables give the earliest arrival at each output: the
-# view that the other stages read there takes each output's latest path,
-# 10.2 to 14.7 ps later at FF, so that their hold on the slices' outputs read
-# high. On the top rebuilt on the edited tree, the split unit's arrival
-# registers read +8.0 ps of hold at FF from slice 0 in the top's own timing
-# and -1.5 ps in flat timing of both levels. Setup at FF, which the fast
-# corner also times, has over 170 ps to spare.
+# whose clock-to-output tables give the earliest arrival at each output. The
+# view that the other stages read there takes each output's latest path, 10 to
+# 15 ps later at FF, so their hold on the slices' outputs reads high. Setup at
+# FF, which the fast corner also times, has over 170 ps to spare.
 rename corner_lib_files corner_lib_files_latest
 proc corner_lib_files {corner} {
   global blocks
@@ -62,11 +49,11 @@ proc corner_lib_files {corner} {
   }
   return $files
 }
+
 # The test modes' scenes are loaded too (hold_modes), since their hold at FF
-# is mended here as well: the APB domain takes core_clk through the test
-# clock mux there, and the first mended top read -0.28 ps at FF in shift and
-# capture on a handshake request into its synchronizer, which function mode
-# leaves to the crossing's bound.
+# is mended as well. There the APB domain takes core_clk through the test
+# clock mux, so the handshake paths that function mode leaves to the
+# crossing's bound are timed, and scan_en is timed in mode shift.
 load_modes $::env(IN_DB) $hold_modes
 setup_placement
 
