@@ -182,6 +182,55 @@ module fd_tb;
     end
   end
 
+  // ingress buffer of one port
+  // An activation leaves the buffer at least eight cycles ahead of its word at
+  // an engine, so the port's words seen up to seven cycles after a cycle had
+  // all left by then. Fewer than four held by that count must show as
+  // upd_ready, and the first miss is reported alone.
+  localparam int INGRESS_DEPTH = 4;
+  localparam int BUFFER_LAG = 7;
+
+  int watch_port = -1;
+  logic [7:0] watch_tag = '0;
+  longint watch_from = 0;
+  longint watch_taken = 0;
+  longint watch_delivered = 0;
+  int watch_checked = 0;
+  longint taken_before [16];
+  logic ready_seen [16];
+
+  always @(posedge core_clk) begin
+    longint past;
+    longint held;
+    if (watch_port >= 0 && core_rst_n) begin
+      taken_before[cycle % 16] = watch_taken;
+      ready_seen[cycle % 16] = upd_ready[watch_port];
+      if (upd_valid[watch_port] && upd_ready[watch_port]) watch_taken++;
+      for (int e = 0; e < 16; e++) begin
+        if (eng_valid[e] && !eng_data[64*e + 31] && eng_data[64*e + 56 +: 8] == watch_tag) watch_delivered++;
+      end
+      if (cycle - BUFFER_LAG >= watch_from) begin
+        past = cycle - BUFFER_LAG;
+        held = taken_before[past % 16] - watch_delivered;
+        if (held < INGRESS_DEPTH) watch_checked++;
+        if (held < INGRESS_DEPTH && !ready_seen[past % 16]) begin
+          fd_tb_model::fail($sformatf("port %0d: upd_ready low at cycle %0d with at most %0d activations in its buffer",
+                                      watch_port, past, held));
+          watch_port = -1;
+        end
+      end
+    end
+  end
+
+  function automatic void watch(int port, logic [7:0] tag);
+    watch_from = cycle;
+    watch_taken = 0;
+    watch_delivered = 0;
+    watch_checked = 0;
+    watch_tag = tag;
+    watch_port = port;
+  endfunction
+
   // basic steps
 
   task automatic cycles(int count);
@@ -434,6 +483,27 @@ module fd_tb;
     return fd_tb_model::activation(vertex & 32'h3FFFF, 24'(index % 8), tag);
   endfunction
 
+  task automatic wait_taken(int port, longint count, int limit);
+    for (int i = 0; i < limit && u_upd.taken[port] < count; i++) @(negedge core_clk);
+  endtask
+
+  task automatic wait_port_idle(int port, int limit);
+    for (int i = 0; i < limit && !u_upd.port_idle(port); i++) @(negedge core_clk);
+  endtask
+
+  task automatic expect_delivered(string what, int vertices [$], int limit);
+    int missing;
+    for (int i = 0; i <= limit; i += 4) begin
+      missing = 0;
+      foreach (vertices[v]) begin
+        if (!fd_tb_model::delivered(vertices[v])) missing++;
+      end
+      if (missing == 0) return;
+      cycles(4);
+    end
+    fd_tb_model::fail($sformatf("%s: %0d of %0d vertices not delivered after %0d cycles", what, missing, vertices.size(), limit));
+  endtask
+
   // runs
 
   task automatic test_workload();
@@ -628,6 +698,120 @@ module fd_tb;
     check_counters();
   endtask
 
+  // Slice 2 filled from port 0 with engines 8 to 11 withholding their
+  // credits, until port 0 has been held off for 200 cycles
+  task automatic fill_slice_two();
+    int held_off = 0;
+    for (int e = 8; e < 12; e++) u_eng.withhold[e] = 1;
+    for (int i = 0; i < 2000; i++) begin
+      u_upd.push(0, fd_tb_model::activation(32'h2_0002 | (i << 2), 24'(i % 8), 8'hB0));
+    end
+    for (int i = 0; i < 5000 && held_off < 200; i++) begin
+      @(negedge core_clk);
+      if (upd_valid[0] && !upd_ready[0]) held_off++;
+      else held_off = 0;
+    end
+    if (held_off < 200) fd_tb_model::fail("port 0 never held off behind slice 2");
+    u_upd.withdraw(0);
+    cycles(10);
+  endtask
+
+  // A range error naming the full slice 2 is dropped at port 6 and must be
+  // counted by a read that starts five cycles later. Twenty vertices of
+  // slice 3 follow it on the same port.
+  task automatic range_error_for_full_slice();
+    longint base = u_upd.taken[6];
+    longint errors = fd_tb_model::range_count + 1;
+    longint dropped;
+    logic [31:0] data;
+    int behind [$];
+    u_upd.push(6, {8'hB6, 24'd1, 32'h8000_0002});
+    for (int i = 0; i < 20; i++) begin
+      behind.push_back(32'h3_0003 | (i << 2));
+      u_upd.push(6, fd_tb_model::activation(behind[i], 24'd1, 8'hB7));
+    end
+    wait_taken(6, base + 1, 100);
+    dropped = u_upd.last_transfer[6];
+    cycles(5);
+    read(RANGE_ERRORS, data);
+    if (data != 32'(errors)) begin
+      fd_tb_model::fail($sformatf("RANGE_ERRORS reads %0d in a read from cycle %0d, expected %0d with the range error of cycle %0d",
+                                  data, u_apb.response_start, errors, dropped));
+    end
+    wait_port_idle(6, 300);
+    if (!u_upd.port_idle(6)) begin
+      fd_tb_model::fail($sformatf("port 6 took %0d of 21 activations behind a range error for a full slice", u_upd.taken[6] - base));
+    end else if (u_upd.last_transfer[6] - dropped > 40) begin
+      fd_tb_model::fail($sformatf("port 6 took %0d cycles for 20 activations after a range error", u_upd.last_transfer[6] - dropped));
+    end
+    expect_delivered("slice 3 behind a range error on port 6", behind, 100);
+    $display("port 6 took %0d activations in %0d cycles after a range error for a full slice",
+             u_upd.taken[6] - base, u_upd.last_transfer[6] - dropped + 1);
+  endtask
+
+  // Port 3 sends the full slice 2 a vertex, which waits as its head, and
+  // then ten vertices of slice 3. Each must pass the head at up to one a
+  // cycle, with the port watched against its buffer depth.
+  task automatic pass_waiting_head();
+    longint base = u_upd.taken[3];
+    longint head_taken;
+    int passing [$];
+    u_upd.push(3, fd_tb_model::activation(32'h2_F002, 24'd1, 8'hC3));
+    for (int i = 0; i < 10; i++) begin
+      passing.push_back(32'h3_1003 | (i << 2));
+      u_upd.push(3, fd_tb_model::activation(passing[i], 24'd1, 8'hC3));
+    end
+    watch(3, 8'hC3);
+    wait_taken(3, base + 1, 100);
+    head_taken = u_upd.last_transfer[3];
+    wait_port_idle(3, 300);
+    if (!u_upd.port_idle(3)) begin
+      fd_tb_model::fail($sformatf("port 3 took %0d of 11 activations behind a waiting head", u_upd.taken[3] - base));
+    end else if (u_upd.last_transfer[3] - head_taken > 20) begin
+      fd_tb_model::fail($sformatf("port 3 took %0d cycles for 10 activations behind a waiting head, limit 20",
+                                  u_upd.last_transfer[3] - head_taken));
+    end
+    expect_delivered("slice 3 behind a waiting head on port 3", passing, 100);
+    cycles(BUFFER_LAG + 1);
+    $display("port 3 took %0d activations in %0d cycles behind a waiting head, upd_ready checked in %0d cycles",
+             u_upd.taken[3] - base, u_upd.last_transfer[3] - head_taken + 1, watch_checked);
+    watch_port = -1;
+  endtask
+
+  // Port 0 sends slice 0, whose engines withhold their credits, new vertices
+  // with a range error as every second to fifth activation. Once the port is
+  // held off, both counters must be exact while its head waits. The range
+  // errors name slice 0 too, so that none can leave the buffer as a second
+  // entry before it is dropped.
+  task automatic range_errors_behind_waiting_head();
+    int held_off = 0;
+    int gap = 0;
+    for (int e = 0; e < 4; e++) u_eng.withhold[e] = 1;
+    for (int i = 0; i < 1500; i++) begin
+      if (gap == 0) begin
+        u_upd.push(0, {8'hB8, 24'd2, 1'b1, 29'(fd_tb_model::random64()), 2'b00});
+        gap = fd_tb_model::between(1, 4);
+      end else begin
+        u_upd.push(0, fd_tb_model::activation(32'h3_8000 | (i << 2), 24'(i % 8), 8'hB9));
+        gap--;
+      end
+    end
+    for (int i = 0; i < 5000 && held_off < 100; i++) begin
+      @(negedge core_clk);
+      if (upd_valid[0] && !upd_ready[0]) held_off++;
+      else held_off = 0;
+    end
+    if (held_off < 100) fd_tb_model::fail("port 0 never held off behind slice 0");
+    u_upd.withdraw(0);
+    cycles(20);
+    $display("port 0 held off behind slice 0 with %0d range errors and %0d transfers since the core reset",
+             fd_tb_model::range_count, fd_tb_model::accepted_count);
+    expect_read(RANGE_ERRORS, 32'(fd_tb_model::range_count));
+    expect_read(ACCEPTED, 32'(fd_tb_model::accepted_count));
+    if (upd_ready[0]) fd_tb_model::fail("port 0 open again before slice 0 moved");
+    for (int e = 0; e < 4; e++) u_eng.withhold[e] = 0;
+  endtask
+
   // Port s sends slice s one activation for bank 1, whose engine withholds
   // its credits, and then a run of one vertex for bank 2, over and over.
   // Once bank 1 has backed up, lane 0 stops with part of a run behind its
@@ -658,6 +842,21 @@ module fd_tb;
     int blocked = 0;
     watchdog = 30_000;
     bring_up(48, 24);
+
+    // slice 2 full, then range errors and passing entries on other ports
+    set_threshold(32'hFF_FFFF);
+    confirm_config();
+    fill_slice_two();
+    range_error_for_full_slice();
+    pass_waiting_head();
+    for (int e = 8; e < 12; e++) u_eng.withhold[e] = 0;
+    drain();
+    range_errors_behind_waiting_head();
+    drain();
+    set_threshold(48);
+    confirm_config();
+    check_counters();
+
     lane_order();
 
     // engine 0 only, every credit withheld

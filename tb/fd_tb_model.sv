@@ -368,6 +368,11 @@ package fd_tb_model;
     end
   endfunction
 
+  // accepted since the last clear and settled
+  function automatic bit delivered(int vertex);
+    return current.exists(vertex) && !owed.exists(vertex);
+  endfunction
+
   function automatic bit drained();
     return owed_count == 0 && !in_vertex && chunk_word.size() == 0;
   endfunction

@@ -17,6 +17,7 @@ module fd_tb_update (
   bit busy [8] = '{default: 0};
   logic [63:0] offer [8] = '{default: '0};
   longint last_transfer [8] = '{default: -1};
+  longint taken [8] = '{default: 0};
   longint lost = 0;
 
   initial begin
@@ -39,11 +40,22 @@ module fd_tb_update (
     foreach (random_on[p]) random_on[p] = 0;
   endfunction
 
+  // the offer can still transfer at the next edge, where upd_valid falls
+  function automatic void withdraw(int port);
+    script[port].delete();
+    busy[port] = 0;
+  endfunction
+
+  function automatic bit port_idle(int port);
+    return !busy[port] && script[port].size() == 0 && !random_on[port];
+  endfunction
+
   always @(posedge core_clk) begin
     for (int p = 0; p < 8; p++) begin
       if (upd_valid[p] && upd_ready[p]) begin
         if (core_rst_n) begin
           fd_tb_model::transfer(p, upd_data[64*p +: 64], cycle);
+          taken[p]++;
         end else begin
           lost++;
         end
