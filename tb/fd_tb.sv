@@ -623,6 +623,27 @@ module fd_tb;
     check_counters();
   endtask
 
+  // every port offers nothing but range errors, which take no place in the
+  // buffers and must pass at close to the peak of eight a cycle
+  task automatic range_error_rate();
+    longint start_count;
+    longint start_cycle;
+    real rate;
+    fd_tb_model::mix_range_per_mille = 1000;
+    for (int p = 0; p < 8; p++) u_upd.random_on[p] = 1;
+    cycles(50);
+    start_count = fd_tb_model::transfers_total;
+    start_cycle = cycle;
+    cycles(400);
+    rate = real'(fd_tb_model::transfers_total - start_count) / real'(cycle - start_cycle);
+    drain();
+    fd_tb_model::mix_range_per_mille = 0;
+    expect_read(ACCEPTED, 32'(fd_tb_model::accepted_count));
+    expect_read(RANGE_ERRORS, 32'(fd_tb_model::range_count));
+    $display("range errors taken at %0.3f a cycle", rate);
+    if (rate < 7.9) fd_tb_model::fail($sformatf("range errors taken at %0.3f a cycle, below 7.9", rate));
+  endtask
+
   task automatic test_hazards();
     watchdog = 30_000;
     bring_up(64, 16);
@@ -663,6 +684,7 @@ module fd_tb;
     u_upd.push(2, {8'h62, 24'd3, 32'h8000_0001});
     u_upd.push(3, {8'h63, 24'd3, 32'h0002_0001});
     drain();
+    range_error_rate();
 
     // threshold and degree edges
     u_upd.push(0, fd_tb_model::activation(32'h3_0001, 24'd63, 8'h70));
