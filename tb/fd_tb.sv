@@ -1108,6 +1108,64 @@ module fd_tb;
     end
   endtask
 
+  // A core reset starts at every core cycle over 40 ns of an ACCEPTED read
+  // that should give 47. A read that completes before the release had its
+  // snapshot acknowledged before the reset and must give 47. One that
+  // completes later gives the value then (0) or the snapshot.
+  task automatic snapshot_across_reset();
+    logic [31:0] data;
+    realtime reset_from;
+    realtime reset_to;
+    realtime completed;
+    int early = 0;
+    int during = 0;
+    int late = 0;
+    core_reset();
+    wait_open();
+    for (int k = 0; k < 48; k++) begin
+      for (int i = 0; i < 47; i++) u_upd.push(i % 8, whole_for(i % 16, 600 + i, 8'hE7));
+      drain();
+      expect_read(ACCEPTED, 32'd47);
+      @(negedge apb_pclk);
+      u_apb.post(0, ACCEPTED, '0);
+      @(posedge apb_pclk);
+      fork
+        begin
+          #(15.0 + k * period_ns);
+          core_rst_n = 0;
+          reset_from = $realtime;
+          #(RESET_NS);
+          core_rst_n = 1;
+          reset_to = $realtime;
+        end
+        begin
+          u_apb.complete();
+          completed = $realtime;
+        end
+      join
+      data = u_apb.response_data;
+      if (u_apb.response_abandoned || u_apb.response_error) begin
+        fd_tb_model::fail("ACCEPTED read across a core reset abandoned or answered with pslverr");
+      end else if (completed < reset_from) begin
+        early++;
+        if (data != 32'd47) fd_tb_model::fail($sformatf("ACCEPTED reads %0d before a core reset, expected 47", data));
+      end else if (completed < reset_to) begin
+        during++;
+        if (data != 32'd47) begin
+          fd_tb_model::fail($sformatf("ACCEPTED read completed %0.1f ns into a core reset that began %0.1f ns into the access with %0d, expected the snapshot 47",
+                                      completed - reset_from, 15.0 + k * period_ns, data));
+        end
+      end else begin
+        late++;
+        if (data != 32'd47 && data != 32'd0) begin
+          fd_tb_model::fail($sformatf("ACCEPTED reads %0d after a core reset, neither 47 nor 0", data));
+        end
+      end
+      wait_open();
+    end
+    $display("ACCEPTED reads across a core reset: %0d completed before it, %0d inside it, %0d after the release", early, during, late);
+  endtask
+
   task automatic test_resets();
     logic [31:0] data;
     watchdog = 120_000;
@@ -1220,6 +1278,9 @@ module fd_tb;
       wait_open(800);
       repeat_check(k + 48);
     end
+    check_counters();
+
+    snapshot_across_reset();
     check_counters();
 
     // a core reset in scan mode, where the synchronizers are bypassed and
