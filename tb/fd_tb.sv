@@ -1333,6 +1333,40 @@ module fd_tb;
     run_bist(expected);
   endtask
 
+  // After a failed BIST, BIST_CTRL is read back to back while a core reset
+  // starts at the given offset. Each read shows DONE and FAIL, or neither.
+  task automatic reset_after_failed_bist(realtime offset);
+    logic [31:0] data;
+    bit released = 0;
+    int tail = 0;
+    int both_set = 0;
+    int both_clear = 0;
+    drain();
+    fork
+      begin
+        @(posedge apb_pclk);
+        #(40.0 + offset);
+        core_rst_n = 0;
+        #(RESET_NS);
+        core_rst_n = 1;
+        released = 1;
+      end
+      begin
+        while (!released || tail < 4) begin
+          if (released) tail++;
+          read(BIST_CTRL, data);
+          if (data == 32'h6) both_set++;
+          else if (data == 32'h0) both_clear++;
+          else fd_tb_model::fail($sformatf("BIST_CTRL reads %h across a core reset after a failed BIST", data));
+        end
+      end
+    join
+    $display("BIST_CTRL read with a core reset %0.1f ns after the first read began: DONE and FAIL %0d times, then 0 %0d times",
+             40.0 + offset, both_set, both_clear);
+    expect_read(BIST_CTRL, 32'h0);
+    wait_open();
+  endtask
+
   task automatic test_bist_fault();
     logic [52:0] expected = '0;
     watchdog = 30_000;
@@ -1342,9 +1376,13 @@ module fd_tb;
     fd_sram_fault_pkg::stuck_value = 1'b1;
     bring_up(48, 24);
     run_bist(expected);
+    reset_after_failed_bist(0.0);
     run_faulty_bist("u_slice3.*g_queue[0].u_queue.u_regfile.", 44, 0, 1'b1);
+    reset_after_failed_bist(7.9);
     run_faulty_bist("u_slice0.*g_queue[2].u_queue.u_regfile.", 10, 9, 1'b0);
+    reset_after_failed_bist(15.8);
     run_faulty_bist("u_slice0.*g_bank[2].u_bank.u_ram.", 2, 30, 1'b0);
+    reset_after_failed_bist(23.7);
     fd_sram_fault_pkg::stuck_match = "";
     drain();
     run_bist('0);
