@@ -101,7 +101,22 @@ held. The setting is the ``CREDIT_INIT`` value at the last core reset. The
 engines drop what they hold during a core reset and return no credit then.
 At every quiescent point the bench reads ``ACCEPTED``, ``SURVIVORS``,
 ``REPEATS``, ``CHUNKS`` and ``RANGE_ERRORS`` and compares them exactly with the
-model's counts since the last core reset.
+model's counts since the last core reset. A range error is counted at its
+transfer and owes no engine word. Where a run reads a counter while a slice
+holds traffic back, every transfer more than four cycles before the start of
+the read must be counted.
+
+Ingress buffer
+~~~~~~~~~~~~~~
+
+A run can watch one update port against its four-entry buffer. An activation
+leaves the buffer at least eight cycles before its word reaches an engine, so
+the activations of the port whose words have reached an engine up to seven
+cycles after a given cycle had left the buffer by then. The port's transfers
+before that cycle less those words bound what the buffer held. Where the bound
+is below four, ``upd_ready`` must be high in that cycle. The watch counts the
+words of the port's activations by their epoch tag, which no other traffic of
+the run uses at the time.
 
 Resets
 ~~~~~~
@@ -112,6 +127,12 @@ later. Both stay low for 256 cycles after the release. For the reset from
 power-up, outputs are judged from the eighth edge, since gates and registers
 then start from unknown states. Transfers and engine words in a cycle that
 ends under reset are dropped by the model.
+
+A counter read that completes before the release of a core reset must return
+the snapshot taken before the reset, because the core takes none during it. A
+read that completes after the release may return that snapshot or the count
+after the release. After a failed BIST, no ``BIST_CTRL`` read may show
+``DONE`` without ``FAIL``, also while a core reset clears both.
 
 Runs
 ----
@@ -161,10 +182,28 @@ failed assertion in the RTL stops the run at once with an error.
        all ports, range errors, degrees 63, 64, 65 and 128 at threshold 64,
        degree 0, 1 and 17 at threshold 0, degrees 0xFFFFFE and 0xFFFFFF at
        threshold 0xFFFFFF with chunk length 4095, degrees that are exact
-       multiples of the chunk length, and chunk length 1.
+       multiples of the chunk length, and chunk length 1. After the single
+       range errors, all eight ports offer only range errors (bits 31:18
+       nonzero, bits 17:0 random) for 450 cycles. They must be taken at 7.9 a cycle or more
+       over the last 400, and ``ACCEPTED`` and ``RANGE_ERRORS`` must be exact
+       afterwards.
      - R6, R11
    * - ``+test=backpressure +seed=7``
-     - Lane order first. Port ``s`` sends slice ``s`` an activation for bank
+     - A full slice first. At ``THRESHOLD`` 0xFFFFFF, engines 8 to 11
+       withhold their credits and port 0 sends new vertices of slice 2 until
+       it has been held off for 200 cycles. Port 6 then sends a range error
+       naming slice 2 and 20 vertices of slice 3. ``RANGE_ERRORS`` must count
+       the range error in a read that starts five cycles after its transfer,
+       and the 20 must be taken within 40 cycles and delivered. Port 3 sends
+       slice 2 a vertex, which waits as its head, and then 10 vertices of
+       slice 3, which must be taken within 20 cycles and delivered, with port
+       3 watched against its buffer (Ingress buffer, above). Once slice 2 has
+       drained, engines 0 to 3 withhold their credits and port 0 sends new
+       vertices of slice 0 with a range error naming slice 0 as every second
+       to fifth activation, until it has been held off for 100 cycles. Twenty
+       cycles after it stops, ``RANGE_ERRORS`` and ``ACCEPTED`` must be exact
+       while its head waits.
+       Lane order follows. Port ``s`` sends slice ``s`` an activation for bank
        1, whose engine withholds its credits, and then nine activations of
        one vertex for bank 2, 110 times over, until ports 0 to 3 have been
        held off for 100 cycles. Once bank 1 has backed up, lane 0 stops with
@@ -174,7 +213,7 @@ failed assertion in the RTL stops the run at once with an error.
        every port has been held off for 200 cycles. Engine 0 must then hold
        exactly the credit setting. Then six rounds of slow credits with a
        third of the engines withheld in turn.
-     - R6
+     - R6, S1
    * - ``+test=clear +seed=8``
      - Two clears in mid-traffic over 4,096 vertices and one while idle,
        each followed by the same vertices. ``CLEAR`` reads 1 after the write,
@@ -200,7 +239,10 @@ failed assertion in the RTL stops the run at once with an error.
        start cycles of a configuration transfer and of a clear and over 6 of a
        BIST start, an APB reset over 6 of a configuration transfer and of a
        clear. Each step is followed by traffic that shows the configuration
-       in force and, through repeated vertices, any phantom clear. The run
+       in force and, through repeated vertices, any phantom clear. A core
+       reset is then swept over an ``ACCEPTED`` read of 47, starting 15 to
+       54 ns after the read's setup edge in steps of one core cycle, under the
+       rules of Resets (above). The run
        ends with a core reset under ``scan_mode``, where the synchronizers are
        bypassed: the ports must close and traffic must pass after the sweep.
        The APB domain then runs on ``core_clk``, where a handshake's
@@ -223,7 +265,10 @@ failed assertion in the RTL stops the run at once with an error.
        stuck at 1 in engine queue 0 of slice 3, and bits stuck at 0 in engine
        queue 2 and bank 2 of slice 0. Then BIST without a fault, which must
        pass. Each BIST starts once the words before it have drained, and
-       each accesses every macro exactly ten times a word.
+       each accesses every macro exactly ten times a word. After each failed
+       BIST, ``BIST_CTRL`` is read back to back while a core reset starts,
+       at offsets of 0, 7.9, 15.8 and 23.7 ns over the 30 ns of one read,
+       and must read 0x6 or 0x0.
      -
 
 The credit check and the reset checks are active in every run. R8, R9 and R10
@@ -340,6 +385,8 @@ of the following.
 * A clear or BIST start cut by an APB reset may run or not. A clear follows
   before further traffic.
 * A counter snapshot may trail the port transfers by up to four cycles.
+* A counter read that completes after a core reset's release may return the
+  snapshot acknowledged before the reset or the count after the release.
 * ``BIST_CTRL.FAIL`` while no result is valid.
 
 The bench also relies on the following readings of the manual.
@@ -528,3 +575,12 @@ than needed during traffic. A March C- sequencer that runs between tests shows
 only where its operations reach a macro during the next test. Random start
 states come from the gate-level runs, and within Verilator the unknown-value
 check on ``eng_valid`` and ``upd_ready`` can never fire.
+
+The ``BIST_CTRL`` check across a core reset cannot fail in a simulation
+without delays, because ``DONE`` and ``FAIL`` are cleared at one core edge and
+reach the APB synchronizers together. It fails only on a design in which the
+two leave at different core edges. A snapshot word that changes within a core
+cycle of the APB capture edge, where silicon can take some bits from each
+value, cannot be shown either. The ingress buffer watch knows only an upper
+bound of what the buffer holds, so it checks ``upd_ready`` only while the
+port's words reach the engines within a few cycles.
