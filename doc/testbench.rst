@@ -427,9 +427,9 @@ command, at each level with its own configuration::
      - Mutants, all
      - Mutants, control
    * - ``fd_top``
-     - 100 % (1,082 of 1,082)
-     - 99.8 % (492 of 493)
-     - 28 of 30 (1 equivalent)
+     - 100 % (1,073 of 1,073)
+     - 99.8 % (490 of 491)
+     - 26 of 30
      - 19 of 20
    * - ``fd_slice``
      - 100 % (399 of 399)
@@ -437,7 +437,7 @@ command, at each level with its own configuration::
      - 29 of 30
      - 17 of 20
 
-The twelve runs take 4.5 s together on the RTL of the top level, against the
+The twelve runs take 5 to 7 s together on the RTL of the top level, against the
 sign-off command's limit of 40 s (``signoff run signoff/fd_top.toml --only
 design,bench``). The bars are 90 % of lines and of branches, 26 of 30 mutants
 in all and 14 of 20 in control logic, and the mutants are the command's
@@ -501,10 +501,11 @@ The idle window's check was seen to fail on mutant 90 of the slice's draw
 gate and the root gate open), which the other runs also catch.
 
 The following mutants survive. The first needs a run far longer than the
-bench allows. The next two are equivalent wherever the slices sit in the top.
-The last four hold open a clock gate that drives no macro, or one that is
-open whenever a unit gate below it is, and change nothing that a port or a
-macro pin shows.
+bench allows, and the second a backlog of chunks that no run builds. The next
+three are equivalent, the first because the core takes no command during its
+reset sweep and the other two wherever the slices sit in the top. The last
+four hold open a clock gate that drives no macro, or one that is open whenever
+a unit gate below it is, and change nothing that a port or a macro pin shows.
 
 .. list-table::
    :header-rows: 1
@@ -518,11 +519,26 @@ macro pin shows.
      - 11
      - Bit 24 of ``RANGE_ERRORS`` stuck at 0
      - Needs 2\ :sup:`24` range errors, about 2.1 million cycles at eight per
-       cycle. The twelve runs simulate about 110,000 cycles together, and at
+       cycle. The twelve runs simulate about 140,000 cycles together, and at
        the workload run's 10,000 cycles a second such a run alone would take
        over three minutes.
    * - ``fd_top``
-     - 108
+     - 18
+     - Bit 5 of the count update of chunk queue 3 stuck at 0
+     - Shows only once the queue holds 32 chunks, which needs the engine
+       queues and the chunk FIFO of slice 3 full of chunks. No run backs
+       chunks up that far.
+   * - ``fd_top``
+     - 8
+     - ``(state == ACCESS_COMMAND) && !command_complete`` inverted in the
+       command abort of the APB block
+     - A command write that meets a core reset keeps its request for one
+       more APB cycle, and the abort then comes from the drop state. The
+       core takes no command before its reset sweep has ended, so it never
+       sees the request. In the other states the abort clears a request
+       that is already low.
+   * - ``fd_top``
+     - 109
      - ``bist_busy`` stuck at 1 as the enable of the slices' BIST fail flags
        in the top control
      - Loads the flags in every cycle, as before the leaf gate. The slices
@@ -577,9 +593,9 @@ states come from the gate-level runs, and within Verilator the unknown-value
 check on ``eng_valid`` and ``upd_ready`` can never fire.
 
 The ``BIST_CTRL`` check across a core reset cannot fail in a simulation
-without delays, because ``DONE`` and ``FAIL`` are cleared at one core edge and
-reach the APB synchronizers together. It fails only on a design in which the
-two leave at different core edges. A snapshot word that changes within a core
+without delays, because the result bits behind ``DONE`` and ``FAIL`` are
+cleared at one core edge and reach the APB synchronizers together. It fails
+only on a design in which they change at different core edges. A snapshot word that changes within a core
 cycle of the APB capture edge, where silicon can take some bits from each
 value, cannot be shown either. The ingress buffer watch knows only an upper
 bound of what the buffer holds, so it checks ``upd_ready`` only while the
