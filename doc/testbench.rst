@@ -25,8 +25,9 @@ Structure
      - Package ``fd_tb_model``: reference model, configuration history,
        random numbers and the activation generator.
    * - ``tb/fd_tb_update.sv``
-     - Eight update sources. Each holds ``upd_valid`` until the transfer and
-       takes scripted or generated activations.
+     - Eight update sources. Each holds ``upd_valid`` until the transfer,
+       unless the run withdraws the offer, takes scripted or generated
+       activations and counts its transfers.
    * - ``tb/fd_tb_engine.sv``
      - Sixteen engines. Each holds the words it received and returns one
        credit per word after a delay drawn per word, or withholds them.
