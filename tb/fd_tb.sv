@@ -182,6 +182,55 @@ module fd_tb;
     end
   end
 
+  // ingress buffer of one port
+  // An activation leaves the buffer at least eight cycles ahead of its word at
+  // an engine, so the port's words seen up to seven cycles after a cycle had
+  // all left by then. Fewer than four held by that count must show as
+  // upd_ready, and the first miss is reported alone.
+  localparam int INGRESS_DEPTH = 4;
+  localparam int BUFFER_LAG = 7;
+
+  int watch_port = -1;
+  logic [7:0] watch_tag = '0;
+  longint watch_from = 0;
+  longint watch_taken = 0;
+  longint watch_delivered = 0;
+  int watch_checked = 0;
+  longint taken_before [16];
+  logic ready_seen [16];
+
+  always @(posedge core_clk) begin
+    longint past;
+    longint held;
+    if (watch_port >= 0 && core_rst_n) begin
+      taken_before[cycle % 16] = watch_taken;
+      ready_seen[cycle % 16] = upd_ready[watch_port];
+      if (upd_valid[watch_port] && upd_ready[watch_port]) watch_taken++;
+      for (int e = 0; e < 16; e++) begin
+        if (eng_valid[e] && !eng_data[64*e + 31] && eng_data[64*e + 56 +: 8] == watch_tag) watch_delivered++;
+      end
+      if (cycle - BUFFER_LAG >= watch_from) begin
+        past = cycle - BUFFER_LAG;
+        held = taken_before[past % 16] - watch_delivered;
+        if (held < INGRESS_DEPTH) watch_checked++;
+        if (held < INGRESS_DEPTH && !ready_seen[past % 16]) begin
+          fd_tb_model::fail($sformatf("port %0d: upd_ready low at cycle %0d with at most %0d activations in its buffer",
+                                      watch_port, past, held));
+          watch_port = -1;
+        end
+      end
+    end
+  end
+
+  function automatic void watch(int port, logic [7:0] tag);
+    watch_from = cycle;
+    watch_taken = 0;
+    watch_delivered = 0;
+    watch_checked = 0;
+    watch_tag = tag;
+    watch_port = port;
+  endfunction
+
   // basic steps
 
   task automatic cycles(int count);
@@ -434,6 +483,27 @@ module fd_tb;
     return fd_tb_model::activation(vertex & 32'h3FFFF, 24'(index % 8), tag);
   endfunction
 
+  task automatic wait_taken(int port, longint count, int limit);
+    for (int i = 0; i < limit && u_upd.taken[port] < count; i++) @(negedge core_clk);
+  endtask
+
+  task automatic wait_port_idle(int port, int limit);
+    for (int i = 0; i < limit && !u_upd.port_idle(port); i++) @(negedge core_clk);
+  endtask
+
+  task automatic expect_delivered(string what, int vertices [$], int limit);
+    int missing;
+    for (int i = 0; i <= limit; i += 4) begin
+      missing = 0;
+      foreach (vertices[v]) begin
+        if (!fd_tb_model::delivered(vertices[v])) missing++;
+      end
+      if (missing == 0) return;
+      cycles(4);
+    end
+    fd_tb_model::fail($sformatf("%s: %0d of %0d vertices not delivered after %0d cycles", what, missing, vertices.size(), limit));
+  endtask
+
   // runs
 
   task automatic test_workload();
@@ -553,6 +623,27 @@ module fd_tb;
     check_counters();
   endtask
 
+  // every port offers nothing but range errors, which take no place in the
+  // buffers and must pass at close to the peak of eight a cycle
+  task automatic range_error_rate();
+    longint start_count;
+    longint start_cycle;
+    real rate;
+    fd_tb_model::mix_range_per_mille = 1000;
+    for (int p = 0; p < 8; p++) u_upd.random_on[p] = 1;
+    cycles(50);
+    start_count = fd_tb_model::transfers_total;
+    start_cycle = cycle;
+    cycles(400);
+    rate = real'(fd_tb_model::transfers_total - start_count) / real'(cycle - start_cycle);
+    drain();
+    fd_tb_model::mix_range_per_mille = 0;
+    expect_read(ACCEPTED, 32'(fd_tb_model::accepted_count));
+    expect_read(RANGE_ERRORS, 32'(fd_tb_model::range_count));
+    $display("range errors taken at %0.3f a cycle", rate);
+    if (rate < 7.9) fd_tb_model::fail($sformatf("range errors taken at %0.3f a cycle, below 7.9", rate));
+  endtask
+
   task automatic test_hazards();
     watchdog = 30_000;
     bring_up(64, 16);
@@ -593,6 +684,7 @@ module fd_tb;
     u_upd.push(2, {8'h62, 24'd3, 32'h8000_0001});
     u_upd.push(3, {8'h63, 24'd3, 32'h0002_0001});
     drain();
+    range_error_rate();
 
     // threshold and degree edges
     u_upd.push(0, fd_tb_model::activation(32'h3_0001, 24'd63, 8'h70));
@@ -628,6 +720,120 @@ module fd_tb;
     check_counters();
   endtask
 
+  // Slice 2 filled from port 0 with engines 8 to 11 withholding their
+  // credits, until port 0 has been held off for 200 cycles
+  task automatic fill_slice_two();
+    int held_off = 0;
+    for (int e = 8; e < 12; e++) u_eng.withhold[e] = 1;
+    for (int i = 0; i < 2000; i++) begin
+      u_upd.push(0, fd_tb_model::activation(32'h2_0002 | (i << 2), 24'(i % 8), 8'hB0));
+    end
+    for (int i = 0; i < 5000 && held_off < 200; i++) begin
+      @(negedge core_clk);
+      if (upd_valid[0] && !upd_ready[0]) held_off++;
+      else held_off = 0;
+    end
+    if (held_off < 200) fd_tb_model::fail("port 0 never held off behind slice 2");
+    u_upd.withdraw(0);
+    cycles(10);
+  endtask
+
+  // A range error naming the full slice 2 is dropped at port 6 and must be
+  // counted by a read that starts five cycles later. Twenty vertices of
+  // slice 3 follow it on the same port.
+  task automatic range_error_for_full_slice();
+    longint base = u_upd.taken[6];
+    longint errors = fd_tb_model::range_count + 1;
+    longint dropped;
+    logic [31:0] data;
+    int behind [$];
+    u_upd.push(6, {8'hB6, 24'd1, 32'h8000_0002});
+    for (int i = 0; i < 20; i++) begin
+      behind.push_back(32'h3_0003 | (i << 2));
+      u_upd.push(6, fd_tb_model::activation(behind[i], 24'd1, 8'hB7));
+    end
+    wait_taken(6, base + 1, 100);
+    dropped = u_upd.last_transfer[6];
+    cycles(5);
+    read(RANGE_ERRORS, data);
+    if (data != 32'(errors)) begin
+      fd_tb_model::fail($sformatf("RANGE_ERRORS reads %0d in a read from cycle %0d, expected %0d with the range error of cycle %0d",
+                                  data, u_apb.response_start, errors, dropped));
+    end
+    wait_port_idle(6, 300);
+    if (!u_upd.port_idle(6)) begin
+      fd_tb_model::fail($sformatf("port 6 took %0d of 21 activations behind a range error for a full slice", u_upd.taken[6] - base));
+    end else if (u_upd.last_transfer[6] - dropped > 40) begin
+      fd_tb_model::fail($sformatf("port 6 took %0d cycles for 20 activations after a range error", u_upd.last_transfer[6] - dropped));
+    end
+    expect_delivered("slice 3 behind a range error on port 6", behind, 100);
+    $display("port 6 took %0d activations in %0d cycles after a range error for a full slice",
+             u_upd.taken[6] - base, u_upd.last_transfer[6] - dropped + 1);
+  endtask
+
+  // Port 3 sends the full slice 2 a vertex, which waits as its head, and
+  // then ten vertices of slice 3. Each must pass the head at up to one a
+  // cycle, with the port watched against its buffer depth.
+  task automatic pass_waiting_head();
+    longint base = u_upd.taken[3];
+    longint head_taken;
+    int passing [$];
+    u_upd.push(3, fd_tb_model::activation(32'h2_F002, 24'd1, 8'hC3));
+    for (int i = 0; i < 10; i++) begin
+      passing.push_back(32'h3_1003 | (i << 2));
+      u_upd.push(3, fd_tb_model::activation(passing[i], 24'd1, 8'hC3));
+    end
+    watch(3, 8'hC3);
+    wait_taken(3, base + 1, 100);
+    head_taken = u_upd.last_transfer[3];
+    wait_port_idle(3, 300);
+    if (!u_upd.port_idle(3)) begin
+      fd_tb_model::fail($sformatf("port 3 took %0d of 11 activations behind a waiting head", u_upd.taken[3] - base));
+    end else if (u_upd.last_transfer[3] - head_taken > 20) begin
+      fd_tb_model::fail($sformatf("port 3 took %0d cycles for 10 activations behind a waiting head, limit 20",
+                                  u_upd.last_transfer[3] - head_taken));
+    end
+    expect_delivered("slice 3 behind a waiting head on port 3", passing, 100);
+    cycles(BUFFER_LAG + 1);
+    $display("port 3 took %0d activations in %0d cycles behind a waiting head, upd_ready checked in %0d cycles",
+             u_upd.taken[3] - base, u_upd.last_transfer[3] - head_taken + 1, watch_checked);
+    watch_port = -1;
+  endtask
+
+  // Port 0 sends slice 0, whose engines withhold their credits, new vertices
+  // with a range error as every second to fifth activation. Once the port is
+  // held off, both counters must be exact while its head waits. The range
+  // errors name slice 0 too, so that none can leave the buffer as a second
+  // entry before it is dropped.
+  task automatic range_errors_behind_waiting_head();
+    int held_off = 0;
+    int gap = 0;
+    for (int e = 0; e < 4; e++) u_eng.withhold[e] = 1;
+    for (int i = 0; i < 1500; i++) begin
+      if (gap == 0) begin
+        u_upd.push(0, {8'hB8, 24'd2, 1'b1, 29'(fd_tb_model::random64()), 2'b00});
+        gap = fd_tb_model::between(1, 4);
+      end else begin
+        u_upd.push(0, fd_tb_model::activation(32'h3_8000 | (i << 2), 24'(i % 8), 8'hB9));
+        gap--;
+      end
+    end
+    for (int i = 0; i < 5000 && held_off < 100; i++) begin
+      @(negedge core_clk);
+      if (upd_valid[0] && !upd_ready[0]) held_off++;
+      else held_off = 0;
+    end
+    if (held_off < 100) fd_tb_model::fail("port 0 never held off behind slice 0");
+    u_upd.withdraw(0);
+    cycles(20);
+    $display("port 0 held off behind slice 0 with %0d range errors and %0d transfers since the core reset",
+             fd_tb_model::range_count, fd_tb_model::accepted_count);
+    expect_read(RANGE_ERRORS, 32'(fd_tb_model::range_count));
+    expect_read(ACCEPTED, 32'(fd_tb_model::accepted_count));
+    if (upd_ready[0]) fd_tb_model::fail("port 0 open again before slice 0 moved");
+    for (int e = 0; e < 4; e++) u_eng.withhold[e] = 0;
+  endtask
+
   // Port s sends slice s one activation for bank 1, whose engine withholds
   // its credits, and then a run of one vertex for bank 2, over and over.
   // Once bank 1 has backed up, lane 0 stops with part of a run behind its
@@ -658,6 +864,21 @@ module fd_tb;
     int blocked = 0;
     watchdog = 30_000;
     bring_up(48, 24);
+
+    // slice 2 full, then range errors and passing entries on other ports
+    set_threshold(32'hFF_FFFF);
+    confirm_config();
+    fill_slice_two();
+    range_error_for_full_slice();
+    pass_waiting_head();
+    for (int e = 8; e < 12; e++) u_eng.withhold[e] = 0;
+    drain();
+    range_errors_behind_waiting_head();
+    drain();
+    set_threshold(48);
+    confirm_config();
+    check_counters();
+
     lane_order();
 
     // engine 0 only, every credit withheld
@@ -887,6 +1108,64 @@ module fd_tb;
     end
   endtask
 
+  // A core reset starts at every core cycle over 40 ns of an ACCEPTED read
+  // that should give 47. A read that completes before the release had its
+  // snapshot acknowledged before the reset and must give 47. One that
+  // completes later gives the value then (0) or the snapshot.
+  task automatic snapshot_across_reset();
+    logic [31:0] data;
+    realtime reset_from;
+    realtime reset_to;
+    realtime completed;
+    int early = 0;
+    int during = 0;
+    int late = 0;
+    core_reset();
+    wait_open();
+    for (int k = 0; k < 48; k++) begin
+      for (int i = 0; i < 47; i++) u_upd.push(i % 8, whole_for(i % 16, 600 + i, 8'hE7));
+      drain();
+      expect_read(ACCEPTED, 32'd47);
+      @(negedge apb_pclk);
+      u_apb.post(0, ACCEPTED, '0);
+      @(posedge apb_pclk);
+      fork
+        begin
+          #(15.0 + k * period_ns);
+          core_rst_n = 0;
+          reset_from = $realtime;
+          #(RESET_NS);
+          core_rst_n = 1;
+          reset_to = $realtime;
+        end
+        begin
+          u_apb.complete();
+          completed = $realtime;
+        end
+      join
+      data = u_apb.response_data;
+      if (u_apb.response_abandoned || u_apb.response_error) begin
+        fd_tb_model::fail("ACCEPTED read across a core reset abandoned or answered with pslverr");
+      end else if (completed < reset_from) begin
+        early++;
+        if (data != 32'd47) fd_tb_model::fail($sformatf("ACCEPTED reads %0d before a core reset, expected 47", data));
+      end else if (completed < reset_to) begin
+        during++;
+        if (data != 32'd47) begin
+          fd_tb_model::fail($sformatf("ACCEPTED read completed %0.1f ns into a core reset that began %0.1f ns into the access with %0d, expected the snapshot 47",
+                                      completed - reset_from, 15.0 + k * period_ns, data));
+        end
+      end else begin
+        late++;
+        if (data != 32'd47 && data != 32'd0) begin
+          fd_tb_model::fail($sformatf("ACCEPTED reads %0d after a core reset, neither 47 nor 0", data));
+        end
+      end
+      wait_open();
+    end
+    $display("ACCEPTED reads across a core reset: %0d completed before it, %0d inside it, %0d after the release", early, during, late);
+  endtask
+
   task automatic test_resets();
     logic [31:0] data;
     watchdog = 120_000;
@@ -1001,6 +1280,9 @@ module fd_tb;
     end
     check_counters();
 
+    snapshot_across_reset();
+    check_counters();
+
     // a core reset in scan mode, where the synchronizers are bypassed and
     // the APB domain runs on core_clk
     scan_mode = 1'b1;
@@ -1051,6 +1333,40 @@ module fd_tb;
     run_bist(expected);
   endtask
 
+  // After a failed BIST, BIST_CTRL is read back to back while a core reset
+  // starts at the given offset. Each read shows DONE and FAIL, or neither.
+  task automatic reset_after_failed_bist(realtime offset);
+    logic [31:0] data;
+    bit released = 0;
+    int tail = 0;
+    int both_set = 0;
+    int both_clear = 0;
+    drain();
+    fork
+      begin
+        @(posedge apb_pclk);
+        #(40.0 + offset);
+        core_rst_n = 0;
+        #(RESET_NS);
+        core_rst_n = 1;
+        released = 1;
+      end
+      begin
+        while (!released || tail < 4) begin
+          if (released) tail++;
+          read(BIST_CTRL, data);
+          if (data == 32'h6) both_set++;
+          else if (data == 32'h0) both_clear++;
+          else fd_tb_model::fail($sformatf("BIST_CTRL reads %h across a core reset after a failed BIST", data));
+        end
+      end
+    join
+    $display("BIST_CTRL read with a core reset %0.1f ns after the first read began: DONE and FAIL %0d times, then 0 %0d times",
+             40.0 + offset, both_set, both_clear);
+    expect_read(BIST_CTRL, 32'h0);
+    wait_open();
+  endtask
+
   task automatic test_bist_fault();
     logic [52:0] expected = '0;
     watchdog = 30_000;
@@ -1060,9 +1376,13 @@ module fd_tb;
     fd_sram_fault_pkg::stuck_value = 1'b1;
     bring_up(48, 24);
     run_bist(expected);
+    reset_after_failed_bist(0.0);
     run_faulty_bist("u_slice3.*g_queue[0].u_queue.u_regfile.", 44, 0, 1'b1);
+    reset_after_failed_bist(7.9);
     run_faulty_bist("u_slice0.*g_queue[2].u_queue.u_regfile.", 10, 9, 1'b0);
+    reset_after_failed_bist(15.8);
     run_faulty_bist("u_slice0.*g_bank[2].u_bank.u_ram.", 2, 30, 1'b0);
+    reset_after_failed_bist(23.7);
     fd_sram_fault_pkg::stuck_match = "";
     drain();
     run_bist('0);
