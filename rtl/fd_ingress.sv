@@ -80,16 +80,14 @@ module fd_ingress
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       accepted <= '0;
-    end else if (transfer_count != '0 || accepted != '0) begin
-      accepted <= transfer_count;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
       range_errors <= '0;
-    end else if (drop_count != '0 || range_errors != '0) begin
-      range_errors <= drop_count;
+    end else begin
+      if (transfer_count != '0 || accepted != '0) begin
+        accepted <= transfer_count;
+      end
+      if (drop_count != '0 || range_errors != '0) begin
+        range_errors <= drop_count;
+      end
     end
   end
 
