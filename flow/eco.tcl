@@ -279,7 +279,8 @@ for {set round 0} {$round < 3} {incr round} {
   foreach inst_name [dict keys $drivers] {
     set old [get_property [get_cells $inst_name] ref_name]
     set new [eco_faster_cell $old]
-    if {$new eq "" || [dict exists $slew_tried $inst_name,$old] || [[[block] findInst $inst_name] isDoNotTouch]} {
+    # odb names carry escaped brackets, so the instance is found through the timer
+    if {$new eq "" || [dict exists $slew_tried $inst_name,$old] || [[sta::sta_to_db_inst [get_cells $inst_name]] isDoNotTouch]} {
       continue
     }
     dict set slew_tried $inst_name,$old 1
