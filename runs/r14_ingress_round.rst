@@ -1,0 +1,243 @@
+Ingress, snapshot and scan enable round
+=======================================
+
+Three design bugs and one constraint gap were mended in one RTL and
+constraint round, and both levels are laid out again from it. The build cache
+of the last routed top did not carry over, so both levels run from synthesis.
+
+Design bugs
+-----------
+
+Range errors waited in the ingress buffer and in the crossbar. Every
+transfer was written into the buffer, and a range error was dropped and
+counted only at the stage-1 grant, after a request to the slice that bits 1:0
+named. It needed a lane credit of that slice and waited behind its back
+pressure, and ``RANGE_ERRORS`` stayed short while it did. The ingress port now
+drops a range error at the transfer: it is written nowhere, takes no place,
+no grant and no credit, and is counted beside ``ACCEPTED`` (transfer, two
+registers, counter, so three core cycles).
+
+Behind a waiting head only one entry passed. The port kept a hole where a
+second entry had left ahead of its head, and while the hole stood the port
+offered no second entry and counted the hole as occupied, so ``upd_ready``
+fell with three activations held. A first mend moved the head's 64 bits into
+the freed place. On placement (trials below) its grant-selected data path
+read -51.3 ps at the entries of port 4 and took the top from -5.6 ps to
+-62.5 ps. The entries now stay in the slots where they were written, and a
+list of four 2-bit slot numbers gives their order from the head back. A
+second entry that leaves alone goes to the back of the list with its slot, so
+the entry behind it is offered in the next cycle and the free places stay
+free. The grants reach only the list, the count and the owner registers, as
+the read pointer did before.
+
+A core reset reloaded the snapshot word under an acknowledge already on its
+way. During a reset the snapshot sink's ``take`` fired in every cycle, so
+``snapshot_data`` was reloaded from the counters, already 0. The snapshot
+sink now takes only out of reset (``accept`` is ``rst_n``). The BIST result
+crossed as ``bist_finished`` and ``bist_failed`` on separate synchronizer bits
+that a reset cleared on one edge. It now crosses as ``bist_passed`` and
+``bist_failed``, which are never both high, so a start, a result and a reset
+each change one crossing bit, and ``DONE`` is their OR. The configuration and
+command sinks load only registers that a core reset overrides, and the APB
+side loads the held data only when its handshake is idle, so no other
+crossing needed a change.
+
+Tests
+-----
+
+The bench's new checks, each run on the RTL before and after the mends
+(``signoff run --only design,bench`` at both levels):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Check
+     - Before the mends
+     - After
+   * - ``backpressure``
+     - a range error behind a full slice counted within the read, and 20
+       vertices of another slice taken and delivered
+     - ``RANGE_ERRORS`` 0, 4 of 21 taken, 19 of 20 not delivered
+     - 21 taken in 21 cycles
+   * - ``backpressure``
+     - 10 vertices of slice 3 behind a waiting head of slice 2, and
+       ``upd_ready[3]`` high below four held
+     - 4 of 11 taken, ``upd_ready`` low with at most 3 held
+     - 11 taken in 11 cycles
+   * - ``backpressure``
+     - ``RANGE_ERRORS`` and ``ACCEPTED`` exact 20 cycles after a stream with
+       range errors behind a full slice
+     - 132 against 133
+     - exact
+   * - ``hazards``
+     - eight ports offering only range errors take at least 7.9 a cycle
+     - 6.838 a cycle
+     - 8.000 a cycle
+   * - ``resets``
+     - an ``ACCEPTED`` read of 47 with a core reset swept over it returns 47
+       before the release
+     - 0 in 23 steps
+     - 47 in every read that completed in the reset
+   * - ``bist_fault``
+     - ``BIST_CTRL`` reads 0x6 or 0x0 across a core reset after a failed
+       BIST
+     - passes (no delays, see below)
+     - passes
+
+The ``BIST_CTRL`` check cannot fail in RTL simulation, where both bits change
+on one edge and are sampled together. A scratch bench with a synchronizer
+model that delays one bit by 0.8 ns read ``DONE`` 1 with ``FAIL`` 0 in 4 of
+200 reads before the mend and in none after; that bench is not in the
+project. The workload's sustained rate rose from 6.318 to 6.418 at depth 5,
+and the uncontended latency stays at 8 cycles.
+
+Scan enable in mode shift
+-------------------------
+
+Both SDC files held ``scan_en`` by case analysis in every mode, so no path
+started at it. Mode ``shift`` now holds only ``scan_mode`` and times
+``scan_en`` as an input with the mode's 3 ns budget. On the slice's stitched
+database at FF, with ideal clocks, the nearest SE pins were reached 11.6 ps
+after the port (``u_control.stat_bist_fail[7]_reg``, +2.2 ps), less than the
+spread of the registers' clock arrivals about their mean, from which the
+budget counts. The slice's flow now repairs hold in mode ``shift`` too
+(``hold_modes``), as the top's does in ``shift`` and ``capture``.
+
+Placement trials
+----------------
+
+Each trial places the top at 3 threads in a folder of its own, on the views
+of the placed slice (``make slice-placed-views``), so its figures are not
+comparable with routed ones:
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - WNS at SS (ps)
+     - TNS (ps)
+     - Worst endpoints
+   * - before the mends (``ff9001d``)
+     - -5.6
+     - -32.2
+     - crossbar credit counts
+   * - head moved into the freed place (``564afca``)
+     - -62.5
+     - -42,596.6
+     - credit counts, ingress counts, the entries of port 4 (-51.3)
+   * - slot list (``5691540``)
+     - -6.4
+     - -34.9
+     - a split return count, credit counts, the slot list of port 1
+
+Slice
+-----
+
+``make slice THREADS=12`` from synthesis (``5143fca`` for the stages up to
+detailed routing, ``c3c1de4`` from the ECO stage on). The slice's RTL did
+not change, and synthesis gave the same 20,805 cells. The ECO stage stopped
+first in its slew round on ``input_data[52]_reg``, whose odb name carries
+escaped brackets, so the round now finds the instance through the timer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup at SS (ps)
+     - Hold at FF (ps)
+     - Notes
+   * - clock tree
+     -
+     -
+     - registers 365.6 to 418.3 ps at SS, skew 52.6 ps
+   * - global route, before repair
+     - -78.2
+     - -4.4
+     -
+   * - after repair and the second legalization
+     - +4.6
+     - -9.3
+     - shift before its repair: -18.7 at FF (TNS -119.7), -12.8 at SS
+   * - after hold in ``func`` and ``shift``
+     - +5.2
+     - +9.8, shift +11.1
+     - 905 s
+   * - detailed route, extracted
+     - -9.3
+     - -7.7
+     - 12,325, 2,136, 1,695, 91, 13, 13 and 0 markers, 7,704 s
+   * - ECO stage
+     - +6.0
+     - +7.1
+     - 7 setup swaps, 1 slew driver swap, 3 hold buffers for 1 endpoint,
+       routed in four passes (5, 2, 1, 0 markers), 984 s
+   * - final
+     - +6.0
+     - +7.1
+     - registers 351.6 to 410.4 ps at SS, skew 58.8 ps
+
+The shift mode's hold before its repair is the ``scan_en`` net that
+sign-off now times.
+
+``signoff run signoff/fd_slice.toml -j 12 --record`` at ``c3c1de4`` (about
+11 minutes) reads **SIGNOFF PASS**, 28 checks passing:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Signed-off slice before (``57407f3``)
+     - This round
+   * - setup at SS
+     - +9.6 ps
+     - +6.0 ps
+   * - hold at FF, every mode
+     - +1.7 ps
+     - +7.1 ps
+   * - port skew
+     - 32.9 ps
+     - 32.2 ps of 41.65
+   * - clock slew
+     - 48.8 ps
+     - 58.5 ps of 60
+   * - drop
+     - 0.365%
+     - 0.364% of 0.4%
+   * - power over the workload's window
+     - 49.62 mW
+     - 49.91 mW
+   * - mutants killed
+     - 93.3%
+     - 96.7% (17 of 20 in control)
+
+The clock slew of 58.5 ps leaves 1.5 ps to its limit, and was not read
+further. The slice's release run (``--release``) was not repeated on this
+layout.
+
+The last top of the previous RTL
+--------------------------------
+
+Before this round the top of the previous RTL was routed once more with the
+mend stage (``flow/mend.tcl``, flow manual Mend stage) after its ECO stage,
+``make top-mend THREADS=12`` at ``4119121`` (30 minutes, its database
+repeated bit for bit in a second run). It resized 9 far trim buffers and
+took 15 out, put 233 hold buffers in (148 ingress scan inputs, 22 split
+arrival registers fed from the slices), and its router went 1,015, 129,
+114, 8, 8, 2, 2 and 0 markers. The port registers' latest arrival fell from
++46.1 to +37.3 ps after their mean at SS, against 41.65 ps. Its sign-off run
+(``signoff run signoff/fd_top.toml -j 12 --record`` at ``4119121``) read
+nothing under the slack, routing, drc, lvs and port skew rows of
+``signoff/pending``, and those rows were removed at ``2116520``; the drop's
+``tool:`` row stayed open at 2.051% on VDD. That build did not carry over to
+this round, and its figures in ``signoff.csv`` were not committed, so the
+table keeps the figures of the run before it.
+
+Top
+---
+
+The top of this revision's RTL is not laid out. ``make top`` needs the
+slice's final views, and the slice's rebuild from synthesis took most of the
+time that this round had. It stays open as ``top_layout`` in
+``signoff/pending``, with the own checks of both levels, the two-of-eight
+power and the drop row, which need it.

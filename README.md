@@ -11,21 +11,35 @@ spine and four copies of the hardened partition `fd_slice`, 53 SRAMs in all.
 
 ![routed top](doc/images/fd_top_routed.png)
 
-The routed top, M3 to M7, with the four slices and the spine between them
-(`make top THREADS=12` at `e24e46a` from the tree edit stage through the ECO
-and final stages, run record Tree edit and the top's clock classes), on the
-near-square outline. The
+The routed top of the previous RTL, M3 to M7, with the four slices and the
+spine between them (`make top THREADS=12` at `e24e46a` from the tree edit
+stage through the ECO and final stages, run record Tree edit and the top's
+clock classes), on the near-square outline. The top of this revision's RTL is
+not laid out yet (below). The
 white areas are the SRAMs, whose cells have no layout. The routed slice
 alone is `doc/images/fd_slice_routed.png`.
 
 ## Targets and results
 
+This revision mends three design bugs and one constraint gap (run record
+Ingress, snapshot and scan enable round): range errors are dropped and
+counted at the transfer instead of waiting in the ingress buffer and the
+crossbar, an entry that passes a waiting head no longer leaves a gap that
+stops the port, a core reset no longer reloads a snapshot whose acknowledge
+is on its way and the BIST result crosses as two one-hot bits, and `scan_en`
+is timed as an input in mode `shift` at both levels. The bench has a check
+for each bug that fails on the RTL before the mends. Only the slice has been
+laid out again. The top's routed and sign-off figures below are those of the
+previous RTL and do not hold for this revision until the top is rebuilt
+(`top_layout` in `signoff/pending`).
+
 Figures name their runs. The bench figures are from the RTL of this
 revision (`signoff run --only design,bench`). The slice's routed figures and
-its sign-off run are from its rebuild on the near-square outline, ECO stage
-with the hold buffer round, final stage and views at `4c5589c` (`make slice
-THREADS=5`), signed off at `57407f3` (`signoff run signoff/fd_slice.toml
---record`, run record ECO routing and the slice's hold). The top's routed
+its sign-off run are from its rebuild from synthesis with `scan_en` timed in
+mode `shift` (`make slice THREADS=12`, `5143fca` to detailed routing and
+`c3c1de4` from the ECO stage), signed off at `c3c1de4` (`signoff run
+signoff/fd_slice.toml -j 12 --record`, run record Ingress, snapshot and scan
+enable round). The top's routed
 figures and its sign-off run are from its rebuild on the near-square outline
 and the signed-off slice's views: scan to tree stage at `d5a0460` (10
 threads), then `make top THREADS=12` from the new tree edit stage through
@@ -39,16 +53,16 @@ slice is signed off and released; the top is not.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Sustained rate, all 8 ports, chunking active | at least 6.0 at depth 3 to 6 | 6.318 at `BANK_QUEUE_DEPTH` 5 | bench run `workload` |
+| Sustained rate, all 8 ports, chunking active | at least 6.0 at depth 3 to 6 | 6.418 at `BANK_QUEUE_DEPTH` 5 (6.318 before the ingress mend) | bench run `workload` |
 | Update port to engine queue, uncontended | at most 8 cycles | 8 | bench run `latency` |
 | Slice size | 24,000 cells | 20,805 in all (14,749 logic, 6,042 flops, 12 macros, 2 ties) at depth 5, since the bank request queue's unused second push port went | `make slice-synth` |
 | Top size | 26,000 cells (first planned at 16,000; raised for the four-entry ingress buffers, about 2,050 flip-flops) | 25,879 in all (18,901 logic, 6,967 flops, 9 macros, 2 ties), with the leaf gates of this revision | `make top-synth` |
-| Clock, 833 ps at SS | WNS 0 | slice, sign-off run: setup +9.6 ps at SS, hold +1.7 ps at FF, +13.7 ps at TT and +31.5 ps at SS, in every mode; top, sign-off run of the rebuild on the edited tree: setup +6.5 ps at SS in every mode (the last top's -11.6 ps loop from the ingress heads into the crossbar is mended by the tree edit stage), hold -0.3 ps at FF on 2 endpoints in func (3 in shift and capture), scan inputs fed straight from a register; flat timing of the whole hierarchy on the rebuild: setup +6.5 ps at SS in every mode, hold -1.5 ps at FF in every mode, at two of the split unit's arrival registers fed from a slice (u_split.arrival_data[0][43]_reg), then the top's two scan inputs above (last top: -11.6, 0.0 and -0.1 ps) | slice: `signoff run signoff/fd_slice.toml` at `57407f3`; top: `signoff run signoff/fd_top.toml` at `44c0ed7`; flat: `make signoff SIGNOFF_RUN=0` own checks `flat_MODE_CORNER` on the netlists of `57407f3` and `44c0ed7` |
-| Sign-off of the slice | SIGNOFF PASS | PASS: 28 checks pass, among them slack (setup +9.6 ps at SS, hold +1.7 ps at FF), drc and routing (0 markers), lvs, equiv, rtl, gatesim, coverage, mutants (93.3% killed), electrical, clocks (port skew 32.9 ps of 41.65, clock slew 48.8 ps of 60), ir (0.365% against the slice's 0.4%), power (49.62 mW over the workload's window) and goals (12,520 um2, 1.23 to 1) | `signoff run signoff/fd_slice.toml -j 4 --record` at `57407f3`, run record ECO routing and the slice's hold |
-| Sign-off of the top | SIGNOFF PASS | rebuild on the edited tree, FAIL: 22 checks pass (equiv, rtl, gatesim, bench, coverage, mutants, crossings, sdc, power 259.5 mW, levels, goals with 82,429 um2 and 1.05 to 1, among them); clocks and electrical fail only on two pending rows that nothing fails under any more (clock slew and pin slew now pass; the rows are removed, and `--only clocks,electrical --out build/signoff/fd_top_pending` with the list of this revision reads electrical PASS and clocks OPEN on port skew alone); open, each miss on the pending list: slack (hold -0.3 ps at FF), clocks' port skew (46.1 ps of 41.65 at SS, 32 ingress entry registers), routing (13 markers at the west edge), drc (4 M4.AUX.3 there), lvs (3 shorts) and ir (2.05% on VDD against the top's 2.0% share, a `tool:` row) | `signoff run signoff/fd_top.toml -j 12 --record` at `44c0ed7`, run record Tree edit and the top's clock classes |
+| Clock, 833 ps at SS | WNS 0 | slice, sign-off run of this revision: setup +6.0 ps at SS, hold +7.1 ps at FF, +20.6 ps at TT and +35.8 ps at SS, in every mode (`scan_en` now timed in shift); top of the previous RTL, sign-off run of the rebuild on the edited tree: setup +6.5 ps at SS in every mode (the last top's -11.6 ps loop from the ingress heads into the crossbar is mended by the tree edit stage), hold -0.3 ps at FF on 2 endpoints in func (3 in shift and capture), scan inputs fed straight from a register; flat timing of the whole hierarchy on the rebuild: setup +6.5 ps at SS in every mode, hold -1.5 ps at FF in every mode, at two of the split unit's arrival registers fed from a slice (u_split.arrival_data[0][43]_reg), then the top's two scan inputs above (last top: -11.6, 0.0 and -0.1 ps) | slice: `signoff run signoff/fd_slice.toml` at `c3c1de4`; top: `signoff run signoff/fd_top.toml` at `44c0ed7`; flat: `make signoff SIGNOFF_RUN=0` own checks `flat_MODE_CORNER` on the netlists of `57407f3` and `44c0ed7` |
+| Sign-off of the slice | SIGNOFF PASS | PASS: 28 checks pass, among them slack (setup +6.0 ps at SS, hold +7.1 ps at FF in every mode), drc and routing (0 markers), lvs, equiv, rtl, gatesim, coverage, mutants (96.7% killed, 85% in control), electrical, clocks (port skew 32.2 ps of 41.65, clock slew 58.5 ps of 60), ir (0.364% against the slice's 0.4%), power (49.91 mW over the workload's window) and goals (12,520 um2, 1.23 to 1) | `signoff run signoff/fd_slice.toml -j 12 --record` at `c3c1de4`, run record Ingress, snapshot and scan enable round |
+| Sign-off of the top | SIGNOFF PASS | previous RTL, rebuild on the edited tree, FAIL: 22 checks pass (equiv, rtl, gatesim, bench, coverage, mutants, crossings, sdc, power 259.5 mW, levels, goals with 82,429 um2 and 1.05 to 1, among them); clocks and electrical fail only on two pending rows that nothing fails under any more (clock slew and pin slew now pass; the rows are removed, and `--only clocks,electrical --out build/signoff/fd_top_pending` with the list of this revision reads electrical PASS and clocks OPEN on port skew alone); open, each miss on the pending list: slack (hold -0.3 ps at FF), clocks' port skew (46.1 ps of 41.65 at SS, 32 ingress entry registers), routing (13 markers at the west edge), drc (4 M4.AUX.3 there), lvs (3 shorts) and ir (2.05% on VDD against the top's 2.0% share, a `tool:` row) | `signoff run signoff/fd_top.toml -j 12 --record` at `44c0ed7`, run record Tree edit and the top's clock classes |
 | Skew and insertion delay across the hierarchy | 100 ps and 595 ps | top rebuilt on the edited tree with the signed-off slice, final netlists: registers and SRAM clock pins of both levels from 462.6 to 545.7 ps at SS, 83.1 ps of skew, port registers within 25.5 ps of their mean (last top: 563.2 ps and 95.4 ps; old builds: 600.5 ps and 123.9 ps) | `make signoff SIGNOFF_RUN=0` own check `clock_tree` on the netlists of `57407f3` and `44c0ed7`; run record Tree edit and the top's clock classes |
-| Coverage | 90% of lines and branches | top 100% and 99.8%, slice 100% and 100% | `signoff run --only coverage` |
-| Mutants killed | 26 of 30 in all, 14 of 20 in control logic (the command's default draw) | slice 29 of 30 (17 of 20 in control), top 28 of 30 with 1 equivalent (19 of 20 in control), with the bench's macro pin checks; survivors and reasons in doc/testbench.rst | `signoff run signoff/LEVEL.toml --only mutants` on the bench of `53c66c9` |
+| Coverage | 90% of lines and branches | top 100% of lines and 490 of 491 branches, slice 100% and 100%, with the new checks | `signoff run --only coverage` at `c3c1de4` |
+| Mutants killed | 26 of 30 in all, 14 of 20 in control logic (the command's default draw) | slice 29 of 30 (17 of 20 in control), top 26 of 30 (19 of 20 in control) on this revision's RTL; survivors and reasons in doc/testbench.rst | `signoff run signoff/LEVEL.toml --only mutants` at `364e802` (top) and the slice's sign-off run at `c3c1de4` |
 | Floorplan | slices at most 1.5:1, 53% starting utilization, channels at most 12 um; die at most 13,150 um2 (slice) and 86,500 um2 (top), top at most 1.1:1 | slice 123.984 x 100.98 um (12,520 um2, 1.23 to 1) at 53.0%, routed and signed off (PASS); top 279.828 x 294.57 um (82,429 um2, 1.05 to 1), channel 11.76 um, routed to GDS | floorplan stages of `make slice` and `make top`, run records Near-square top and Useful skew and the routed top |
 | SLVT share | at most 32% of instances | slice 0%, top 14.00%, chip 3.35% (final netlists) | `make signoff` own check `slvt_share` |
 | Clock gating | at least 95% of flops behind a gate | 99.66% (31,029 of 31,135; top 98.65%, each slice 99.95%) on the final netlists of the top rebuilt on the edited tree and the signed-off slice | `make power-check` in `make signoff SIGNOFF_RUN=0` at `44c0ed7`, on the netlists of `44c0ed7` and `57407f3`, run record Tree edit and the top's clock classes |
@@ -71,7 +85,13 @@ crossbar data, ingress control and BIST result registers sit behind leaf
 gates for the two-of-eight power (design review rows G1 to G3, assertion
 `bist_fail_steady`). The bench, coverage and mutants pass at both levels.
 
-This revision lays the design out near square: the slice is 123.984 by
+At this revision the slice is rebuilt from synthesis with `scan_en` timed
+in mode `shift`, whose hold its flow now repairs (-18.7 ps at FF before that
+repair), and signed off again: SIGNOFF PASS with 28 checks passing (setup
++6.0 ps at SS, hold +7.1 ps at FF in every mode; run record Ingress, snapshot
+and scan enable round). The top of this revision's RTL is not laid out yet.
+
+The previous revision laid the design out near square: the slice is 123.984 by
 100.98 um and the top 279.828 by 294.57 um, 1.05 to 1 (run record Near-square
 top). The slice is rebuilt on it and signed off: SIGNOFF PASS with 28 checks
 passing (run record ECO routing and the slice's hold). Its last misses, hold
@@ -133,7 +153,17 @@ passes through all 8 chains of both levels (the top's chains of 3,887 to
 at worst at 1.25 times full load) pass; the two-of-eight power reads 47.95%
 against 45%.
 
-Open, in `signoff/pending`, all of it at the top or across the hierarchy:
+The top of the previous RTL was routed once more with a mend stage after the
+ECO stage (`flow/mend.tcl`: late port registers' trim buffers, hold to 4 ps
+at FF in every mode on the slice's early view, the ECO stage's marker nets
+routed again), and its sign-off run at `4119121` read nothing under the
+slack, routing, drc, lvs and port skew rows, which were removed from
+`signoff/pending`; only the drop's `tool:` row stayed open (run record
+Ingress, snapshot and scan enable round). That database was not kept, and
+the top of this revision's RTL is not laid out yet.
+
+Open before that last top run, in `signoff/pending` or in the README at
+`44c0ed7`, all of it at the top or across the hierarchy:
 the top's hold at two scan inputs (-0.3 ps) and flat hold (-1.5 ps); port
 skew at the ingress entry registers (46.1 ps against 41.65); 13 routing
 markers, 3 shorts and 4 M4.AUX.3 at the west edge beside the update pins;
@@ -144,13 +174,15 @@ stands in for it; the two-of-eight power (47.95% against 45%).
 
 ## Release 1.0
 
-The slice, with nothing open, is released: `signoff run
+Release 1.0 was cut from the RTL before this revision's mends. Its slice,
+with nothing open, was released: `signoff run
 signoff/fd_slice.toml --release -j 3` at `2cf1f8f` reads SIGNOFF PASS with
 29 checks passing (release bars, no fault listed), on the build cache of
-this checkout and not from a clean clone. The top is not signed off and is
-released from its best routed database, that of `e24e46a` with sign-off at
-`44c0ed7`, with what is open listed above and in `signoff/pending`: each
-miss has its best figure and cause there. `make views` writes the hand-off
+this checkout and not from a clean clone. Its top, not signed off, was
+released from the routed database of `e24e46a` with sign-off at `44c0ed7`.
+`make top` at this revision builds the mended RTL with the mend stage, and
+no longer rebuilds that database, whose scripts stand at `e24e46a`. The next release of both levels waits for the top of this
+revision's RTL to be laid out and signed off. `make views` writes the hand-off
 views of both levels (Integration notes); the top's timing views of this
 release pass their model check at every corner (`make views-top
 VIEWS_THREADS=4` at `44c0ed7`).
