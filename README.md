@@ -56,7 +56,7 @@ slice is signed off and released; the top is not.
 | Sustained rate, all 8 ports, chunking active | at least 6.0 at depth 3 to 6 | 6.418 at `BANK_QUEUE_DEPTH` 5 (6.318 before the ingress mend) | bench run `workload` |
 | Update port to engine queue, uncontended | at most 8 cycles | 8 | bench run `latency` |
 | Slice size | 24,000 cells | 20,805 in all (14,749 logic, 6,042 flops, 12 macros, 2 ties) at depth 5, since the bank request queue's unused second push port went | `make slice-synth` |
-| Top size | 26,000 cells (first planned at 16,000; raised for the four-entry ingress buffers, about 2,050 flip-flops) | 25,879 in all (18,901 logic, 6,967 flops, 9 macros, 2 ties), with the leaf gates of this revision | `make top-synth` |
+| Top size | 26,000 cells (first planned at 16,000; raised for the four-entry ingress buffers, about 2,050 flip-flops) | 25,657 in all (18,663 logic, 6,983 flops, 9 macros, 2 ties) at this revision | `make top-synth` at `36ee83b` |
 | Clock, 833 ps at SS | WNS 0 | slice, sign-off run of this revision: setup +6.0 ps at SS, hold +7.1 ps at FF, +20.6 ps at TT and +35.8 ps at SS, in every mode (`scan_en` now timed in shift); top of the previous RTL, sign-off run of the rebuild on the edited tree: setup +6.5 ps at SS in every mode (the last top's -11.6 ps loop from the ingress heads into the crossbar is mended by the tree edit stage), hold -0.3 ps at FF on 2 endpoints in func (3 in shift and capture), scan inputs fed straight from a register; flat timing of the whole hierarchy on the rebuild: setup +6.5 ps at SS in every mode, hold -1.5 ps at FF in every mode, at two of the split unit's arrival registers fed from a slice (u_split.arrival_data[0][43]_reg), then the top's two scan inputs above (last top: -11.6, 0.0 and -0.1 ps) | slice: `signoff run signoff/fd_slice.toml` at `c3c1de4`; top: `signoff run signoff/fd_top.toml` at `44c0ed7`; flat: `make signoff SIGNOFF_RUN=0` own checks `flat_MODE_CORNER` on the netlists of `57407f3` and `44c0ed7` |
 | Sign-off of the slice | SIGNOFF PASS | PASS: 28 checks pass, among them slack (setup +6.0 ps at SS, hold +7.1 ps at FF in every mode), drc and routing (0 markers), lvs, equiv, rtl, gatesim, coverage, mutants (96.7% killed, 85% in control), electrical, clocks (port skew 32.2 ps of 41.65, clock slew 58.5 ps of 60), ir (0.364% against the slice's 0.4%), power (49.91 mW over the workload's window) and goals (12,520 um2, 1.23 to 1) | `signoff run signoff/fd_slice.toml -j 12 --record` at `c3c1de4`, run record Ingress, snapshot and scan enable round |
 | Sign-off of the top | SIGNOFF PASS | previous RTL, rebuild on the edited tree, FAIL: 22 checks pass (equiv, rtl, gatesim, bench, coverage, mutants, crossings, sdc, power 259.5 mW, levels, goals with 82,429 um2 and 1.05 to 1, among them); clocks and electrical fail only on two pending rows that nothing fails under any more (clock slew and pin slew now pass; the rows are removed, and `--only clocks,electrical --out build/signoff/fd_top_pending` with the list of this revision reads electrical PASS and clocks OPEN on port skew alone); open, each miss on the pending list: slack (hold -0.3 ps at FF), clocks' port skew (46.1 ps of 41.65 at SS, 32 ingress entry registers), routing (13 markers at the west edge), drc (4 M4.AUX.3 there), lvs (3 shorts) and ir (2.05% on VDD against the top's 2.0% share, a `tool:` row) | `signoff run signoff/fd_top.toml -j 12 --record` at `44c0ed7`, run record Tree edit and the top's clock classes |
