@@ -212,8 +212,11 @@ sign-off now times.
      - 96.7% (17 of 20 in control)
 
 The clock slew of 58.5 ps leaves 1.5 ps to its limit, and was not read
-further. The slice's release run (``--release``) was not repeated on this
-layout.
+further. The slice's release run, ``signoff run signoff/fd_slice.toml
+--release -j 3 --out build/signoff/fd_slice_release`` at ``3d2e6cb`` on the
+same build, read SIGNOFF PASS with 29 checks passing (the release bars,
+``record`` among them within 2% of the row above; 35 minutes beside the top's
+tree stage).
 
 The last top of the previous RTL
 --------------------------------

@@ -181,8 +181,13 @@ signoff/fd_slice.toml --release -j 3` at `2cf1f8f` reads SIGNOFF PASS with
 this checkout and not from a clean clone. Its top, not signed off, was
 released from the routed database of `e24e46a` with sign-off at `44c0ed7`.
 `make top` at this revision builds the mended RTL with the mend stage, and
-no longer rebuilds that database, whose scripts stand at `e24e46a`. The next release of both levels waits for the top of this
-revision's RTL to be laid out and signed off. `make views` writes the hand-off
+no longer rebuilds that database, whose scripts stand at `e24e46a`. The slice
+of this revision's RTL, signed off at `c3c1de4`, passes the release bars too:
+`signoff run signoff/fd_slice.toml --release -j 3` at `3d2e6cb` reads SIGNOFF
+PASS with 29 checks passing, on the build cache of the checkout and not from a
+clean clone (run record Ingress, snapshot and scan enable round). The next
+release of both levels waits for the top of this revision's RTL to be laid out
+and signed off. `make views` writes the hand-off
 views of both levels (Integration notes); the top's timing views of this
 release pass their model check at every corner (`make views-top
 VIEWS_THREADS=4` at `44c0ed7`).
