@@ -141,7 +141,8 @@ $(eval $(call backend,fd_top,$(ASAP7)/lef/fakeregfile_64x64.lef $(ASAP7)/lef/fak
 
 # Top-only stages: STAGE, the stage it reads, its slack report, other inputs.
 # The top's clock tree is edited after the tree stage (flow/tree_edit.tcl:
-# the spine gate's register branch through a copy of the gate on the trunk,
+# the spine gate's register branch through a copy of the gate on the trunk
+# where a trial of that edit raises the ingress-to-crossbar loop's slack,
 # and far clock gates fed from beside them), the registers that fail setup on
 # an early clock are moved behind one more tree buffer after global routing
 # (flow/skew.tcl), and late port registers, hold under its target and the

@@ -125,17 +125,26 @@ makes two edits through the timer's own commands, then legalizes:
 - the branch's first buffer is fed through a copy of the spine gate (same
   enable and test enable) placed beside it and clocked from the first-level
   trunk net nearest to it; the delay chain is removed. The stage fails if the
-  spine gate has no single delay chain of at least four buffers;
+  spine gate has no single delay chain of at least four buffers. Since the
+  edit also moves the crossbar's registers earlier on the clock, it is first
+  made in a trial session of its own (the same script with
+  ``TREE_EDIT_TRIAL=1``, legalized, on placement parasitics) and kept only
+  where the trial raises the loop's slack at SS; otherwise the branch stays
+  as the tree stage built it;
 - a first-level clock gate whose clock driver lies more than 40 um away is
   fed through one trim buffer beside it, from the ungated tree net within
   25 um whose arrival plus the buffer's 22 ps at SS comes within 10 ps of
   the gate's old arrival; a gate with no such net is kept and logged.
 
-The edits are written to ``tree_edit.txt`` with the loop's slack before and
-after. On the tree stage's database of ``a6f6c45`` the loop went from -11.7 to
+The edits are written to ``tree_edit.txt`` with the trial's figures and the
+loop's slack before and after (the trial's own log is
+``tree_edit_trial.log``). On the tree stage's database of ``a6f6c45`` the loop went from -11.7 to
 +19.3 ps at SS on placement parasitics, two far gates were fed anew, and skew
 over both levels read 88.7 ps at SS (85.0 before). Hold at FF fell to -14.7
-ps on scan inputs, which the global route stage's hold repair takes.
+ps on scan inputs, which the global route stage's hold repair takes. On the
+tree stage's database of the RTL with the ingress slot list (``3d2e6cb``),
+the same edit took the loop from +2.9 to -31.8 ps at SS, which is why it is
+now tried first.
 
 Global route and route stages
 -----------------------------

@@ -11,7 +11,12 @@ source $::env(FLOW_DIR)/backend.tcl
 #    unshared tree on each side of the ingress-to-crossbar loop. The branch is
 #    fed instead through a copy of the spine gate (same enable, same test
 #    enable) beside the branch's first buffer, clocked from the first-level
-#    trunk net nearest to it, and the chain is removed.
+#    trunk net nearest to it, and the chain is removed. The edit moves the
+#    crossbar's registers earlier on the clock as well as sharing more of it,
+#    so it is first made in a trial session of its own (TREE_EDIT_TRIAL=1,
+#    this script up to the loop's slack after edit 1) and kept only where the
+#    trial raises the loop's slack; otherwise the spine gate's branch is left
+#    as the tree stage built it, and tree_edit.txt says so.
 # 2. A first-level clock gate whose clock driver is farther than
 #    tree_edit_gate_reach um is fed through one buffer beside it from the
 #    nearest ungated tree net whose arrival, plus that buffer, comes closest
@@ -19,15 +24,20 @@ source $::env(FLOW_DIR)/backend.tcl
 #
 # Both edits were measured on the top's tree stage database before they
 # entered the flow: the loop went from -6.0 to +19.3 ps at SS on placement
-# parasitics, with the common path's credit from 14.2 to 46.2 ps.
+# parasitics, with the common path's credit from 14.2 to 46.2 ps. On the tree
+# of the RTL with the ingress slot list, edit 1 took the loop from +2.9 to
+# -31.8 ps, hence the trial.
+set trial [expr {[info exists ::env(TREE_EDIT_TRIAL)] && $::env(TREE_EDIT_TRIAL) eq "1"}]
 load_corners $::env(IN_DB)
 read_constraints_on_tree
 setup_placement
 # the legalizer is set up before any cell goes in (skew.tcl)
 detailed_placement
 estimate_parasitics -placement
-report_corners tree_edit_start $out/tree_edit_start_slack.txt
-report_clock_tree tree_edit_start $out/tree_edit_start_clock.txt
+if {!$trial} {
+  report_corners tree_edit_start $out/tree_edit_start_slack.txt
+  report_clock_tree tree_edit_start $out/tree_edit_start_clock.txt
+}
 
 # the ingress-to-crossbar loop's worst setup slack at SS, in ps
 proc loop_slack {} {
@@ -48,7 +58,11 @@ set tree_edit_min_chain 4
 # a far gate's new feed must match its old arrival within this, in ps
 set tree_edit_arrival_match 10
 set feed_buffer $clock_trim_buffer
-set log [open $out/tree_edit.txt w]
+if {$trial} {
+  set log [open $out/tree_edit_trial.txt w]
+} else {
+  set log [open $out/tree_edit.txt w]
+}
 
 proc odb_name {inst} {
   return [string map {"\\" ""} [$inst getName]]
@@ -101,75 +115,109 @@ proc output_net {inst} {
 }
 
 # --- 1. the spine gate's register branch -----------------------------------
+# the trial: this script again in a session of its own, up to the loop's
+# slack with edit 1 made and legalized
+if {$trial} {
+  set spine_edit 1
+} else {
+  set ::env(TREE_EDIT_TRIAL) 1
+  set trial_log $out/tree_edit_trial.log
+  if {[catch {exec openroad -no_init -exit -threads $::env(THREADS) $::env(FLOW_DIR)/tree_edit.tcl \
+        > $trial_log 2>@1} message]} {
+    fail "tree_edit: the spine edit's trial failed ($message), see $trial_log"
+  }
+  unset ::env(TREE_EDIT_TRIAL)
+  set file [open $out/tree_edit_trial.txt]
+  set trial_text [read $file]
+  close $file
+  if {![regexp {trial loop ingress to crossbar at SS: (-?[0-9.]+) ps before, (-?[0-9.]+) ps after} \
+        $trial_text -> trial_before trial_after]} {
+    fail "tree_edit: no loop slack in $out/tree_edit_trial.txt"
+  }
+  set spine_edit [expr {$trial_after > $trial_before}]
+  puts $log [format "spine branch trial: loop %.1f ps before, %.1f ps with the edit, %s" \
+    $trial_before $trial_after [expr {$spine_edit ? "edit made" : "edit not made, branch kept"}]]
+}
+
 set spine [[block] findInst $spine_gate]
 if {$spine eq "NULL"} {
   fail "tree_edit: no spine gate $spine_gate"
 }
-set spine_net [output_net $spine]
-set chains {}
-foreach iterm [$spine_net getITerms] {
-  set inst [$iterm getInst]
-  if {![$iterm isInputSignal] || ![string match delaybuf_* [odb_name $inst]]} {
-    continue
-  }
-  set chain [list $inst]
-  while {1} {
-    set net [output_net $inst]
-    set loads [input_loads $net]
-    if {[llength $loads] != 1 || ![string match delaybuf_* [odb_name [[lindex $loads 0] getInst]]]} {
-      break
+if {$spine_edit} {
+  set spine_net [output_net $spine]
+  set chains {}
+  foreach iterm [$spine_net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || ![string match delaybuf_* [odb_name $inst]]} {
+      continue
     }
-    set inst [[lindex $loads 0] getInst]
-    lappend chain $inst
+    set chain [list $inst]
+    while {1} {
+      set net [output_net $inst]
+      set loads [input_loads $net]
+      if {[llength $loads] != 1 || ![string match delaybuf_* [odb_name [[lindex $loads 0] getInst]]]} {
+        break
+      }
+      set inst [[lindex $loads 0] getInst]
+      lappend chain $inst
+    }
+    lappend chains $chain
   }
-  lappend chains $chain
-}
-if {[llength $chains] != 1} {
-  fail "tree_edit: [llength $chains] delay chains below $spine_gate, one expected"
-}
-set chain [lindex $chains 0]
-set chain_end [output_net [lindex $chain end]]
-set branch_loads [input_loads $chain_end]
-if {[llength $chain] < $tree_edit_min_chain || [llength $branch_loads] != 1} {
-  fail "tree_edit: the chain below $spine_gate has [llength $chain] buffers and [llength $branch_loads] loads"
-}
-set branch_root [[lindex $branch_loads 0] getInst]
-set branch_pin [odb_name $branch_root]/[[[lindex $branch_loads 0] getMTerm] getName]
-set old_branch_arrival [arrival_ps $branch_pin]
+  if {[llength $chains] != 1} {
+    fail "tree_edit: [llength $chains] delay chains below $spine_gate, one expected"
+  }
+  set chain [lindex $chains 0]
+  set chain_end [output_net [lindex $chain end]]
+  set branch_loads [input_loads $chain_end]
+  if {[llength $chain] < $tree_edit_min_chain || [llength $branch_loads] != 1} {
+    fail "tree_edit: the chain below $spine_gate has [llength $chain] buffers and [llength $branch_loads] loads"
+  }
+  set branch_root [[lindex $branch_loads 0] getInst]
+  set branch_pin [odb_name $branch_root]/[[[lindex $branch_loads 0] getMTerm] getName]
+  set old_branch_arrival [arrival_ps $branch_pin]
 
-# the first-level trunk buffers of the tree stage (clkbuf_1_*_core_clk)
-set trunk {}
-foreach inst [[block] getInsts] {
-  if {[regexp {^clkbuf_1_\d+_\d+_core_clk$} [odb_name $inst]]} {
-    lappend trunk [list [distance_um $inst $branch_root] $inst]
+  # the first-level trunk buffers of the tree stage (clkbuf_1_*_core_clk)
+  set trunk {}
+  foreach inst [[block] getInsts] {
+    if {[regexp {^clkbuf_1_\d+_\d+_core_clk$} [odb_name $inst]]} {
+      lappend trunk [list [distance_um $inst $branch_root] $inst]
+    }
+  }
+  if {![llength $trunk]} {
+    fail "tree_edit: no first-level trunk buffer of core_clk"
+  }
+  set feed_inst [lindex [lsort -real -index 0 $trunk] 0 1]
+  set feed_net [[output_net $feed_inst] getName]
+
+  lassign [$branch_root getLocation] rx ry
+  make_instance tree_edit_spine_gate [[$spine getMaster] getName]
+  place_beside tree_edit_spine_gate [expr {$rx + 2 * $dbu}] $ry
+  connect_pin $feed_net tree_edit_spine_gate/CLK
+  foreach pin {ENA SE} {
+    connect_pin [get_full_name [get_nets -of_objects [get_pins $spine_gate/$pin]]] tree_edit_spine_gate/$pin
+  }
+  set gclk [clock_net tree_edit_spine_gclk]
+  connect_pin $gclk tree_edit_spine_gate/GCLK
+  disconnect_pin [$chain_end getName] $branch_pin
+  connect_pin $gclk $branch_pin
+  foreach inst $chain {
+    set net [output_net $inst]
+    set name [odb_name $inst]
+    set net_name [$net getName]
+    delete_instance $name
+    delete_net $net_name
+  }
+  puts $log [format "spine branch: %s fed from %s (%.1f um) through tree_edit_spine_gate, %d delay buffers removed, arrival %.1f ps before" \
+    $branch_pin $feed_net [distance_um $feed_inst $branch_root] [llength $chain] $old_branch_arrival]
+  if {$trial} {
+    detailed_placement
+    set_propagated_clock [all_clocks]
+    estimate_parasitics -placement
+    puts $log [format "trial loop ingress to crossbar at SS: %.1f ps before, %.1f ps after" $loop_start [loop_slack]]
+    close $log
+    exit
   }
 }
-if {![llength $trunk]} {
-  fail "tree_edit: no first-level trunk buffer of core_clk"
-}
-set feed_inst [lindex [lsort -real -index 0 $trunk] 0 1]
-set feed_net [[output_net $feed_inst] getName]
-
-lassign [$branch_root getLocation] rx ry
-make_instance tree_edit_spine_gate [[$spine getMaster] getName]
-place_beside tree_edit_spine_gate [expr {$rx + 2 * $dbu}] $ry
-connect_pin $feed_net tree_edit_spine_gate/CLK
-foreach pin {ENA SE} {
-  connect_pin [get_full_name [get_nets -of_objects [get_pins $spine_gate/$pin]]] tree_edit_spine_gate/$pin
-}
-set gclk [clock_net tree_edit_spine_gclk]
-connect_pin $gclk tree_edit_spine_gate/GCLK
-disconnect_pin [$chain_end getName] $branch_pin
-connect_pin $gclk $branch_pin
-foreach inst $chain {
-  set net [output_net $inst]
-  set name [odb_name $inst]
-  set net_name [$net getName]
-  delete_instance $name
-  delete_net $net_name
-}
-puts $log [format "spine branch: %s fed from %s (%.1f um) through tree_edit_spine_gate, %d delay buffers removed, arrival %.1f ps before" \
-  $branch_pin $feed_net [distance_um $feed_inst $branch_root] [llength $chain] $old_branch_arrival]
 
 # --- 2. far first-level gates ----------------------------------------------
 # nets of the ungated tree: driven by a buffer, with no gate above
@@ -240,7 +288,7 @@ foreach pair $ungated {
   }
 }
 close $log
-puts "tree_edit: spine branch moved, $edits far gates fed anew"
+puts "tree_edit: spine branch [expr {$spine_edit ? {moved} : {kept}}], $edits far gates fed anew"
 
 detailed_placement
 set_propagated_clock [all_clocks]
