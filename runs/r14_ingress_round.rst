@@ -239,8 +239,44 @@ table keeps the figures of the run before it.
 Top
 ---
 
-The top of this revision's RTL is not laid out. ``make top`` needs the
-slice's final views, and the slice's rebuild from synthesis took most of the
-time that this round had. It stays open as ``top_layout`` in
+The top of this revision's RTL is not laid out to the end. ``make top`` needs
+the slice's final views, and the slice's rebuild from synthesis took most of
+the time that this round had at first. It stays open as ``top_layout`` in
 ``signoff/pending``, with the own checks of both levels, the two-of-eight
 power and the drop row, which need it.
+
+A first ``make top THREADS=12`` at ``3d2e6cb``, on the views of the slice
+signed off above, reached global routing before the machine stopped:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup at SS (ps)
+     - Hold (ps)
+     - Notes
+   * - synthesis
+     -
+     -
+     - 25,657 cells (18,663 logic, 6,983 flops, 9 macros, 2 ties)
+   * - placement
+     - -29.8
+     -
+     - ingress port 6's count and slot list; the report's -93.9 ps was the
+       scan outputs ahead of stitching
+   * - clock tree
+     - -23.5
+     - +1.6 at FF
+     - 2,878 s
+   * - tree edit
+     - -31.8
+     - -19.0 at FF
+     - from -12.6 and -2.4 at its start; the spine branch edit took the
+       ingress-to-crossbar loop from +2.9 to -31.8 ps, 99 s
+
+On the previous RTL the same edit had taken the loop from -11.7 to +19.3 ps.
+With the slot list the loop starts with slack, and moving the crossbar's
+registers earlier on the clock costs more than the shared tree gains, so the
+stage now tries the edit in a session of its own and keeps it only where it
+raises the loop's slack (flow manual, Tree edit stage). The build of that run
+did not carry over either, and both levels were built again from synthesis.
