@@ -52,7 +52,9 @@ Port budgets
 
 Budgets count from the mean clock arrival at the registers (``at_mean_arrival``).
 Inputs are driven by ``BUFx4_ASAP7_75t_R`` and outputs carry 10 fF. Every
-``-min`` delay is 0.
+``-min`` delay is 0. The top sets the cells' 320 ps transition limit on every
+pin, since the slices' timing models carry no slew limit at their pins and
+take every setup and hold value at zero input slew.
 
 .. list-table::
    :header-rows: 1

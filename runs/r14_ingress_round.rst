@@ -280,3 +280,73 @@ registers earlier on the clock costs more than the shared tree gains, so the
 stage now tries the edit in a session of its own and keeps it only where it
 raises the loop's slack (flow manual, Tree edit stage). The build of that run
 did not carry over either, and both levels were built again from synthesis.
+
+The slice again
+~~~~~~~~~~~~~~~
+
+``make slice THREADS=12`` at ``3d2e6cb`` from synthesis (the slice's stage
+inputs are those of ``c3c1de4``) took 1 hour 28 minutes on a less loaded
+machine (detailed route 3,349 s, ECO stage 461 s) and repeated the signed-off
+slice: 20,805 cells, global route repaired to +5.2 ps at SS and +9.8 ps at FF
+(shift +11.1), the same markers to 0, the ECO stage's 7 setup swaps, 1 slew
+swap and 3 hold buffers, and at the final stage +6.0 ps at SS and +7.1 ps at
+FF, registers 351.6 to 410.4 ps at SS. ``signoff run signoff/fd_slice.toml -j
+3 --out build/signoff/fd_slice_s17`` at ``c5f1cdb`` on that build reads
+**SIGNOFF PASS**, 29 checks passing, ``record`` among them with its 22 figures
+within 2% of the recorded run (setup +6.004 ps, hold +7.144 ps, 49.909 mW).
+
+The top on the rebuilt slice
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make top THREADS=12`` at ``c5f1cdb`` from synthesis, on the views of that
+slice:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup at SS (ps)
+     - Hold at FF (ps)
+     - Notes
+   * - placement
+     - -93.9 in the report
+     -
+     - the scan outputs ahead of stitching, as before; 106 s
+   * - clock tree
+     - -23.5
+     - +1.6
+     - 1,788 s
+   * - tree edit
+     - -12.6
+     - -2.4
+     - trial of the spine edit: loop +2.9 to -23.1 ps, so the branch is
+       kept; 1 far gate fed anew (the loop then read -3.5 ps), 117 s
+   * - global route, before repair
+     - -43.7
+     - -14.9
+     - no overflow, 527,590 um of wire
+   * - after repair
+     - -14.0
+     - -4.5
+     -
+   * - after hold in ``func``, ``shift`` and ``capture``
+     - -13.1
+     - +5.0, shift and capture +2.3 at SS
+     - 2,827 s
+   * - skew stage
+     - -7.5 (TNS -45.5)
+     - +2.5
+     - 16 registers delayed, 7 buffers, 39 endpoints left under 5 ps, 425 s
+   * - detailed route, extracted
+     - -15.3 (TNS -102.6)
+     - -2.1
+     - 24,427, 6,545, 5,875, 385 and 21 markers in five passes (capped), 5,239 s
+   * - ECO stage
+     - +1.6
+     - +0.4
+     - 40 setup swaps, 1 hold buffer, routed to 6 markers, 938 s
+
+On the previous RTL the global route stage had ended at -6.5 ps and the skew
+stage at +4.0 ps and the ECO stage at +6.5 ps with 13 markers. The mend,
+final and sign-off runs of this top had not ended when this record was
+written; the build stays in the cache for them.

@@ -15,7 +15,7 @@ The routed top of the previous RTL, M3 to M7, with the four slices and the
 spine between them (`make top THREADS=12` at `e24e46a` from the tree edit
 stage through the ECO and final stages, run record Tree edit and the top's
 clock classes), on the near-square outline. The top of this revision's RTL is
-not laid out yet (below). The
+laid out through the ECO stage and not yet signed off (below). The
 white areas are the SRAMs, whose cells have no layout. The routed slice
 alone is `doc/images/fd_slice_routed.png`.
 
@@ -28,10 +28,12 @@ crossbar, an entry that passes a waiting head no longer leaves a gap that
 stops the port, a core reset no longer reloads a snapshot whose acknowledge
 is on its way and the BIST result crosses as two one-hot bits, and `scan_en`
 is timed as an input in mode `shift` at both levels. The bench has a check
-for each bug that fails on the RTL before the mends. Only the slice has been
-laid out again. The top's routed and sign-off figures below are those of the
-previous RTL and do not hold for this revision until the top is rebuilt
-(`top_layout` in `signoff/pending`).
+for each bug that fails on the RTL before the mends. The slice is laid out
+again and signed off. The top of this revision is laid out through
+the ECO stage; its stage figures are in the Status section, and the top's routed
+and sign-off figures in the table below are those of the previous RTL, which
+do not hold for this revision until the top's layout is finished and signed
+off (`top_layout` in `signoff/pending`).
 
 Figures name their runs. The bench figures are from the RTL of this
 revision (`signoff run --only design,bench`). The slice's routed figures and
@@ -39,7 +41,9 @@ its sign-off run are from its rebuild from synthesis with `scan_en` timed in
 mode `shift` (`make slice THREADS=12`, `5143fca` to detailed routing and
 `c3c1de4` from the ECO stage), signed off at `c3c1de4` (`signoff run
 signoff/fd_slice.toml -j 12 --record`, run record Ingress, snapshot and scan
-enable round). The top's routed
+enable round); a second build from synthesis at `3d2e6cb` repeated those
+figures and its sign-off run at `c5f1cdb` passes with `record` among its 29
+checks. The top's routed
 figures and its sign-off run are from its rebuild on the near-square outline
 and the signed-off slice's views: scan to tree stage at `d5a0460` (10
 threads), then `make top THREADS=12` from the new tree edit stage through
@@ -86,91 +90,50 @@ gates for the two-of-eight power (design review rows G1 to G3, assertion
 `bist_fail_steady`). The bench, coverage and mutants pass at both levels.
 
 At this revision the slice is rebuilt from synthesis with `scan_en` timed
-in mode `shift`, whose hold its flow now repairs (-18.7 ps at FF before that
-repair), and signed off again: SIGNOFF PASS with 28 checks passing (setup
-+6.0 ps at SS, hold +7.1 ps at FF in every mode; run record Ingress, snapshot
-and scan enable round). The top of this revision's RTL is not laid out yet.
+in mode `shift`, whose hold its flow now repairs, and signed off: SIGNOFF
+PASS with 28 checks passing at `c3c1de4` (setup +6.0 ps at SS, hold +7.1 ps
+at FF in every mode), and 29 with `record` on a second build from synthesis,
+which repeated every stage figure (`signoff run signoff/fd_slice.toml` at
+`c5f1cdb`, run record Ingress, snapshot and scan enable round).
 
-The previous revision laid the design out near square: the slice is 123.984 by
-100.98 um and the top 279.828 by 294.57 um, 1.05 to 1 (run record Near-square
-top). The slice is rebuilt on it and signed off: SIGNOFF PASS with 28 checks
-passing (run record ECO routing and the slice's hold). Its last misses, hold
-at three input port registers of crossbar lane 0 whose clock arrives about
-35 ps after the registers' mean, are mended by the ECO stage's buffer round,
-whose routing now converges: its router had read the tree's non-default
-spacing against the route stage's own clock wires (773 of 789 stuck
-markers), and with those rules taken off for the ECO's routing 14 buffers
-routed clean in four passes.
+The top of this revision's RTL is built on that slice's views with `make
+top THREADS=12` at `c5f1cdb`, through the ECO stage so far. Setup at SS reads
+-23.5 ps after the tree, -13.1 ps after global route and its repairs (no
+overflow), and -7.5 ps (TNS -45.5 ps) after the skew stage, with hold at FF
++2.5 ps. Detailed routing ends at 21 markers (capped at five passes) with
+-15.3 ps on extracted parasitics, and the ECO stage (40 setup swaps, 1 hold
+buffer) reads +1.6 ps at SS and +0.4 ps at FF with 6 routing markers left,
+against +6.5 ps, -0.3 ps and 13 markers on the previous RTL. The mend and
+final stages and the top's sign-off run have not been run on it yet.
+The tree edit stage now tries its spine branch edit in a session of its own
+and keeps it only where it raises the ingress-to-crossbar loop's slack: on
+this RTL's tree the edit took the loop from +2.9 to -23.1 ps, so the branch
+is kept as the tree stage built it (flow manual, Tree edit stage).
 
-The slice's views for the top now come from the hand-off's timing view
-script. The views that `write_timing_model` writes alone read setup 35 ps,
-hold 31 ps and clock-to-output 37 ps off the slice's own layout at SS (checks
-without the SDC's derates, clock-to-output from stale arrivals), so the last
-top was built and signed off on views that did not hold. Flat timing's
-setup miss into slices 0 and 2 came from the chunk words' 800 ps of slew at
-the slices' pins, which the views had no limit for: the top's constraints
-now hold every pin to 320 ps. The top's sign-off now takes the slices' scan
-inputs as false for setup in function and capture modes, as the flow does,
-with a proof on both final netlists that they reach only scan inputs held by
-scan enable (`make scan-cone-check`).
+The last top that was routed and signed off is that of the previous RTL
+(`e24e46a`, sign-off at `44c0ed7`, run record Tree edit and the top's clock
+classes): setup +6.5 ps at SS, hold -0.3 ps at FF at 2 scan inputs, port
+skew 46.1 ps against 41.65 at ingress entry registers, 13 routing markers,
+3 shorts and 4 M4.AUX.3 at the west edge, and the drop's `tool:` row. A
+mend stage after its ECO stage (`flow/mend.tcl`: late port registers' trim
+buffers, hold to 4 ps at FF in every mode on the slice's early view, the
+ECO stage's marker nets routed again) cleared all of those but the drop row
+in a sign-off run at `4119121`, whose database and figures were not kept.
+`make top` now runs that mend stage ahead of the final stage.
 
-The top is rebuilt on the signed-off slice's views. On the last top (run
-record Useful skew and the routed top) setup missed by 11.6 ps at SS on a
-loop between the ingress ports' head registers and the crossbar's grant and
-credit registers, whose clocks parted at the root buffer, so that the 5%
-derate fell on about 400 ps of unshared tree on each side. A new stage
-after the tree stage feeds the spine gate's own register branch through a
-copy of the gate on the trunk that also feeds the ingress registers (12
-delay buffers removed), and two far clock gates from beside them (run record
-Tree edit and the top's clock classes). Global route then ran in 41 minutes
-instead of two hours and ended at -6.5 ps; the skew stage, which now leaves
-port registers alone, splits the one long leaf clock net that the global
-router had put on M2 and M3, and repairs slew again, ended at +4.0 ps with 3
-registers moved. After routing and the ECO stage, setup reads +6.5 ps at SS
-at sign-off, no pin is over its slew limit, and clock slew passes. Sign-off
-reads FAIL only on two pending rows left with nothing under them (both now
-removed); what stays open is hold -0.3 ps at FF at 2 scan inputs, port skew
-46.1 ps against 41.65 at ingress entry registers, 13 routing markers, 3
-shorts and 4 M4.AUX.3 at the west edge, and the drop's `tool:` row.
+Open, all at the top or across the hierarchy, each in `signoff/pending`:
+the top's layout and sign-off on this revision's RTL (`top_layout`); the
+project's own checks on the final netlists of both levels
+(`own_checks_final`), whose last run, at `44c0ed7` on the previous RTL, failed
+flat hold at FF by 1.5 ps and the two-of-eight power (47.95% of full load
+against 45%, `power_two_ports`) and passed the rest; and the top's drop
+against its share, a `tool:` row, since sign-off's drop check draws each
+SRAM at its Liberty power, three to four times the specification's, and the
+own drop estimate with the specification's powers stands in for it.
 
-The flow now has a global route stage of its own, whose database holds the
-repairs and the fill, so that detailed routing can be run again alone, and
-`make views` writes the hand-off views of both levels with a check of each
-timing view against its layout (Integration notes).
-
-`make signoff` runs the project's own checks after the sign-off runs
-(doc/signoff.rst). `make signoff SIGNOFF_RUN=0 SIGNOFF_JOBS=4` at `44c0ed7`,
-on the final netlists of the signed-off slice and of the top rebuilt on the
-edited tree: the X check, SLVT share and utilization pass; the clock tree
-across the hierarchy passes (registers and SRAM clock pins of both levels
-from 462.6 to 545.7 ps at SS, 83.1 ps of skew, port registers within 25.5 ps
-of their mean); flat timing passes setup at SS in every mode (+6.5 ps) and
-fails hold at FF by 1.5 ps in every mode, at two split arrival registers fed
-from slice 0 and at the top's two scan inputs of the slack row; scan shift
-passes through all 8 chains of both levels (the top's chains of 3,887 to
-3,891 flops through the four slices, 31,107 scan flops). Clock gating
-(99.66%), idle SRAM enables, idle power (8.93%) and the drop estimate (1.137%
-at worst at 1.25 times full load) pass; the two-of-eight power reads 47.95%
-against 45%.
-
-The top of the previous RTL was routed once more with a mend stage after the
-ECO stage (`flow/mend.tcl`: late port registers' trim buffers, hold to 4 ps
-at FF in every mode on the slice's early view, the ECO stage's marker nets
-routed again), and its sign-off run at `4119121` read nothing under the
-slack, routing, drc, lvs and port skew rows, which were removed from
-`signoff/pending`; only the drop's `tool:` row stayed open (run record
-Ingress, snapshot and scan enable round). That database was not kept, and
-the top of this revision's RTL is not laid out yet.
-
-Open before that last top run, in `signoff/pending` or in the README at
-`44c0ed7`, all of it at the top or across the hierarchy:
-the top's hold at two scan inputs (-0.3 ps) and flat hold (-1.5 ps); port
-skew at the ingress entry registers (46.1 ps against 41.65); 13 routing
-markers, 3 shorts and 4 M4.AUX.3 at the west edge beside the update pins;
-the top's drop against its share, a `tool:` row, since sign-off's drop check
-draws each SRAM at its Liberty power, three to four times the
-specification's, and the own drop estimate with the specification's powers
-stands in for it; the two-of-eight power (47.95% against 45%).
+The flow's stages, the views that `make views` writes and the project's own
+checks that `make signoff` runs after the sign-off runs are described in the
+flow manual, the integration notes and doc/signoff.rst.
 
 ## Release 1.0
 
