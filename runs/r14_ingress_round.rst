@@ -345,8 +345,20 @@ slice:
      - +1.6
      - +0.4
      - 40 setup swaps, 1 hold buffer, routed to 6 markers, 938 s
+   * - mend stage
+     - +1.6
+     - +4.0, every mode
+     - 53 hold buffers (worst before them -2.8 ps at a scan input of the
+       crossbar's data), the 3 marker nets routed again, port registers'
+       latest clock +22.0 ps after their mean at SS, 1,148 s
+   * - final
+     - +1.6
+     - +4.0
+     - registers 477.1 to 517.7 ps at SS (40.6 ps of skew, 89.7 ps with the
+       slices' roots), 181 s, then GDS (1,687 port labels)
 
 On the previous RTL the global route stage had ended at -6.5 ps and the skew
-stage at +4.0 ps and the ECO stage at +6.5 ps with 13 markers. The mend,
-final and sign-off runs of this top had not ended when this record was
-written; the build stays in the cache for them.
+stage at +4.0 ps and the ECO stage at +6.5 ps with 13 markers. The top's
+sign-off run on this final database (``signoff run signoff/fd_top.toml -j 12
+--out build/signoff/fd_top_s17``) had not ended when this record was
+written. ``doc/images/fd_top_routed.png`` is this top's ``make top-image``.

@@ -11,11 +11,11 @@ spine and four copies of the hardened partition `fd_slice`, 53 SRAMs in all.
 
 ![routed top](doc/images/fd_top_routed.png)
 
-The routed top of the previous RTL, M3 to M7, with the four slices and the
-spine between them (`make top THREADS=12` at `e24e46a` from the tree edit
-stage through the ECO and final stages, run record Tree edit and the top's
-clock classes), on the near-square outline. The top of this revision's RTL is
-laid out through the ECO stage and not yet signed off (below). The
+The routed top of this revision's RTL, M3 to M7, with the four slices and
+the spine between them (`make top THREADS=12` at `c5f1cdb` from synthesis
+through the final stage, `make top-image`, run record Ingress, snapshot and
+scan enable round), on the near-square outline; its sign-off run has not
+ended yet (below). The
 white areas are the SRAMs, whose cells have no layout. The routed slice
 alone is `doc/images/fd_slice_routed.png`.
 
@@ -29,11 +29,11 @@ stops the port, a core reset no longer reloads a snapshot whose acknowledge
 is on its way and the BIST result crosses as two one-hot bits, and `scan_en`
 is timed as an input in mode `shift` at both levels. The bench has a check
 for each bug that fails on the RTL before the mends. The slice is laid out
-again and signed off. The top of this revision is laid out through
-the ECO stage; its stage figures are in the Status section, and the top's routed
-and sign-off figures in the table below are those of the previous RTL, which
-do not hold for this revision until the top's layout is finished and signed
-off (`top_layout` in `signoff/pending`).
+again and signed off. The top of this revision is laid out to GDS
+and not yet signed off; its stage figures are in the Status section, and the
+top's sign-off figures in the table below are those of the previous RTL,
+which do not hold for this revision until its own sign-off run
+(`top_layout` in `signoff/pending`).
 
 Figures name their runs. The bench figures are from the RTL of this
 revision (`signoff run --only design,bench`). The slice's routed figures and
@@ -97,14 +97,19 @@ which repeated every stage figure (`signoff run signoff/fd_slice.toml` at
 `c5f1cdb`, run record Ingress, snapshot and scan enable round).
 
 The top of this revision's RTL is built on that slice's views with `make
-top THREADS=12` at `c5f1cdb`, through the ECO stage so far. Setup at SS reads
+top THREADS=12` at `c5f1cdb`, from synthesis to GDS. Setup at SS reads
 -23.5 ps after the tree, -13.1 ps after global route and its repairs (no
 overflow), and -7.5 ps (TNS -45.5 ps) after the skew stage, with hold at FF
 +2.5 ps. Detailed routing ends at 21 markers (capped at five passes) with
 -15.3 ps on extracted parasitics, and the ECO stage (40 setup swaps, 1 hold
-buffer) reads +1.6 ps at SS and +0.4 ps at FF with 6 routing markers left,
-against +6.5 ps, -0.3 ps and 13 markers on the previous RTL. The mend and
-final stages and the top's sign-off run have not been run on it yet.
+buffer) reads +1.6 ps at SS and +0.4 ps at FF with 6 routing markers left
+on 3 nets, against +6.5 ps, -0.3 ps and 13 markers on the previous RTL. The
+mend stage puts in 53 hold buffers and routes the marker nets again; the
+final stage reads +1.6 ps at SS and +4.0 ps at FF in every mode, the top's
+registers from 477.1 to 517.7 ps at SS (40.6 ps of skew, 89.7 ps with the
+slices' roots), and the port registers' latest clock 22.0 ps after their
+mean. The top's sign-off run on this database has not ended yet, so none of
+these figures is signed off.
 The tree edit stage now tries its spine branch edit in a session of its own
 and keeps it only where it raises the ingress-to-crossbar loop's slack: on
 this RTL's tree the edit took the loop from +2.9 to -23.1 ps, so the branch
@@ -149,7 +154,7 @@ of this revision's RTL, signed off at `c3c1de4`, passes the release bars too:
 `signoff run signoff/fd_slice.toml --release -j 3` at `3d2e6cb` reads SIGNOFF
 PASS with 29 checks passing, on the build cache of the checkout and not from a
 clean clone (run record Ingress, snapshot and scan enable round). The next
-release of both levels waits for the top of this revision's RTL to be laid out
+release of both levels waits for the top of this revision's RTL to be
 and signed off. `make views` writes the hand-off
 views of both levels (Integration notes); the top's timing views of this
 release pass their model check at every corner (`make views-top
