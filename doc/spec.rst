@@ -147,10 +147,10 @@ therefore has a four-entry ingress buffer, and the entry behind the head is
 offered too when it belongs to another slice than the head. In each slice the
 heads are granted first, and second entries take the lanes that the heads leave
 free, so a port can send its head and its second entry in one cycle to two
-slices. A second entry that leaves alone takes the head's place, and the entry
-behind it is offered in the next cycle. Two activations of one vertex have the
-same owner, so taking the second entry never reorders them. A range error takes
-no place in the buffer.
+slices. When the second entry leaves alone, the entry behind it becomes the
+second entry and is offered in the next cycle. Two activations of one vertex
+have the same owner, so taking the second entry never reorders them. A range
+error takes no place in the buffer.
 
 Chunking also limits the rate. If a share ``h`` of the survivors is split into
 ``c`` chunks on average, the cutter caps the rate at ``4 / (h c)``. The workload
