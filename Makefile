@@ -137,7 +137,7 @@ endef
 
 $(eval $(call backend,fd_slice,$(ASAP7)/lef/fakeram7_256x32.lef $(ASAP7)/lef/fakeregfile_64x64.lef,,global_route,cts,eco))
 $(eval $(call backend,fd_top,$(ASAP7)/lef/fakeregfile_64x64.lef $(ASAP7)/lef/fakeregfile_128x64.lef \
-  $(BUILD)/fd_slice/fd_slice.lef,$(BUILD)/fd_slice/final.gds,skew,tree_edit,mend))
+  $(BUILD)/fd_slice/fd_slice.lef,$(BUILD)/fd_slice/final.gds,skew,tree_edit,trim))
 
 # Top-only stages: STAGE, the stage it reads, its slack report, other inputs.
 # The top's clock tree is edited after the tree stage (flow/tree_edit.tcl:
@@ -147,7 +147,8 @@ $(eval $(call backend,fd_top,$(ASAP7)/lef/fakeregfile_64x64.lef $(ASAP7)/lef/fak
 # an early clock are moved behind one more tree buffer after global routing
 # (flow/skew.tcl), and late port registers, hold under its target and the
 # ECO stage's routing markers are mended on the routed database
-# (flow/mend.tcl).
+# (flow/mend.tcl), and capture registers under the setup margin at SS take a
+# faster flavour (flow/trim.tcl).
 define top_stage
 $(BUILD)/fd_top/$(1).stamp: $(BUILD)/fd_top/$(2).odb flow/$(1).tcl $(BACKEND) \
   constraints/fd_top.sdc $(fd_top_SETTINGS) $(4) FORCE
@@ -160,6 +161,7 @@ endef
 $(eval $(call top_stage,tree_edit,cts,tree_edit_slack.txt))
 $(eval $(call top_stage,skew,global_route,skew_repaired_slack.txt))
 $(eval $(call top_stage,mend,eco,mend_slack.txt,flow/extract.tcl $(BUILD)/fd_slice/early/fd_slice_fast.lib))
+$(eval $(call top_stage,trim,mend,trim_slack.txt,flow/extract.tcl))
 
 # Slice views for the top, from the routed slice: the abstract, then a timing
 # view a corner, each in a session of its own. The timing views are those of
@@ -210,12 +212,13 @@ top-skew: $(BUILD)/fd_top/skew.odb
 top-route: $(BUILD)/fd_top/route.odb
 top-eco: $(BUILD)/fd_top/eco.odb
 top-mend: $(BUILD)/fd_top/mend.odb
+top-trim: $(BUILD)/fd_top/trim.odb
 top-final: $(BUILD)/fd_top/final.odb $(BUILD)/fd_top/final.gds
 slice: slice-final slice-abstract
 top: top-final
 ci-slice: slice-global
 
-.PHONY: $(foreach stage,$(STAGES),slice-$(stage) top-$(stage)) slice-abstract top-tree_edit top-skew top-mend
+.PHONY: $(foreach stage,$(STAGES),slice-$(stage) top-$(stage)) slice-abstract top-tree_edit top-skew top-mend top-trim
 
 check:
 	bash tests/check.sh

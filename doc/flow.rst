@@ -65,6 +65,10 @@ file renamed over the old one leaves a running stage reading the old.
      - ``mend.tcl``
      - late port registers' trim buffers out, hold buffers, the ECO stage's
        marker nets routed again (see below)
+   * - trim (top only)
+     - ``trim.tcl``
+     - capture registers under the setup margin at SS take a faster flavour
+       (see below)
    * - final, gds, views
      - ``final.tcl``, ``gds.py``, ``abstract.tcl``, ``views.tcl``
      - checks, DEF, netlist, SPEF, reports as sign-off reads the layout; GDS;
@@ -327,3 +331,27 @@ and the router runs up to ``mend_route_end_iter`` (16) passes, with the ECO
 stage's retry after DRT-1231. The result is extracted and reported in
 ``mend_slack.txt``, ``mend_clock.txt`` and ``mend.txt`` (the port registers'
 spread).
+
+Trim stage (top)
+----------------
+
+``flow/trim.tcl`` runs on the mend stage's database, ahead of the final stage
+(``make top-trim``). Each endpoint under ``trim_setup_margin`` (5 ps) at SS
+whose capture register has a faster flavour of the same cell takes it, one
+step at a time (R to L to SL), until the endpoint meets the margin. A faster
+register has a shorter setup time. The ECO stage swaps only data path stages,
+and on the top it leaves the update inputs' paths to the port registers'
+``upd_ready`` with no faster stage. The flavours differ only in their implant
+layers, so the routed wires stand and nothing is routed again. A faster
+register also launches earlier, so a swap is undone where it takes the worst
+hold slack at FF at the register's inputs, or through its output (which,
+with scan enable free, counts the next register's scan input), under
+``trim_hold_margin`` (4 ps) and below what it was.
+
+The margin stands for the port budgets' reference register. The SDC times
+each port from the register nearest the clock's mean arrival at every loaded
+corner (``at_mean_arrival``). The flow loads the slow and fast corners
+together, and on the routed top sign-off picked another register, whose
+arrival stood 1.9 ps later at SS: an update input path that read +1.6 ps in
+the final stage read -0.3 ps in sign-off, on the same parasitics. Swaps and hold figures are written to ``trim.txt``, and the result
+to ``trim_slack.txt``.
