@@ -358,7 +358,87 @@ slice:
        slices' roots), 181 s, then GDS (1,687 port labels)
 
 On the previous RTL the global route stage had ended at -6.5 ps and the skew
-stage at +4.0 ps and the ECO stage at +6.5 ps with 13 markers. The top's
-sign-off run on this final database (``signoff run signoff/fd_top.toml -j 12
---out build/signoff/fd_top_s17``) had not ended when this record was
-written. ``doc/images/fd_top_routed.png`` is this top's ``make top-image``.
+stage at +4.0 ps and the ECO stage at +6.5 ps with 13 markers.
+``doc/images/fd_top_routed.png`` is this top's ``make top-image``.
+
+Sign-off of the top
+~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/fd_top.toml -j 12`` on that final database failed on
+one check: slack, setup -0.3 ps at SS in mode ``func`` from ``upd_data[410]``
+to ``u_ingress.g_port[6].u_port.upd_ready_reg/D``. Every other check passed
+but ir, which stayed open on its ``tool:`` row (2.066% on VDD against 2.0%).
+The final stage had read that path at +1.6 ps. Timed in the flow on
+sign-off's own SS parasitics, every delay of the path was the same to 0.1 ps;
+only the input delay's reference differed. The SDC times the update inputs
+from the register nearest the mean clock arrival (``at_mean_arrival``), and
+sign-off picked ``u_xbar.xbar_data[227]_reg`` at 532.8 ps where the flow,
+with its slow and fast corners loaded together, picked a register at
+530.9 ps. With the typical corner loaded as well, the flow picked a third
+one and read +1.4 ps. The path's stages were all SLVT already (the ECO stage
+made 9 swaps for that endpoint, two of them on this path's hold buffer
+``hold14473``, R to L to SL). That buffer takes 27 ps, and the worst hold
+path through it, to ``u_ingress.g_port[6].u_port.entry[2][26]_reg``, read
++28.5 ps at FF.
+
+In a trial on the final database, the capture register in LVT read +12.5 ps
+and in SLVT +19.8 ps, with hold at its input +75.0 ps and +77.5 ps at FF,
+and the next register's scan input still met hold. So a trim stage
+(``flow/trim.tcl``) now follows the mend stage: endpoints under 5 ps at SS
+take a faster flavour of their capture register, one step at a time, each
+kept only where hold at FF at its inputs and through its output stays at
+4 ps or rises. ``make top THREADS=12`` at ``ca04e03`` reran only trim
+(106 s), final (222 s) and the GDS:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup at SS (ps)
+     - Hold at FF (ps)
+     - Notes
+   * - trim
+     - +5.2
+     - +4.0
+     - ``g_port[6]`` and ``g_port[3]`` ``upd_ready_reg`` R to L: +1.6 to
+       +12.7 ps and +5.0 to +15.9 ps, hold at their inputs and outputs
+       13.7 to 15.4 ps and 30.4 to 21.5 ps
+   * - final
+     - +5.2
+     - +4.0, every mode
+     - registers 477.1 to 517.7 ps at SS, as before
+
+``make top`` also wrote the slice's GDS again, since that rule follows file
+dates and the checkout was new, and KLayout's GDS carries the time it was
+written. The top's first sign-off run on the trimmed database
+(``--out build/signoff/fd_top_s18``) therefore failed ``levels`` (no run of
+the slice had judged that GDS) and drew the slices at no power, so its drop
+read 1.914% and passed; its other checks passed, slack among them (+3.2 ps
+at SS). The slice was signed off again on its new GDS, then the top:
+
+* ``signoff run signoff/fd_slice.toml -j 12 --record --out
+  build/signoff/fd_slice_s18`` at ``ca04e03``: SIGNOFF PASS, 28 checks, every
+  figure as in the slice's runs above (setup +6.0 ps at SS, hold +7.1 ps at
+  FF, drop 0.364%, 49.909 mW).
+* ``signoff run signoff/fd_top.toml -j 12 --record --out
+  build/signoff/fd_top_s18b`` at ``ca04e03``: SIGNOFF OPEN, 28 checks pass
+  and ir stays open on its ``tool:`` row. Setup +3.2 ps at
+  SS (``upd_valid[0]`` to the enable of clock gate ``_40988_``, which the
+  flow read at +4.9 ps with three corners loaded), hold +4.0 ps at FF and
+  +2.6 ps at SS in ``shift`` and ``capture``; port skew 22.0 ps of 41.65 at
+  SS, clock slew 53.6 ps of 60 at TT; 0 routing markers, drc and lvs pass;
+  coverage 100% of lines and 490 of 491 branches, mutants 26 of 30 (19 of 20
+  in control); power 262.1 mW over the workload's window, 232.7 mW of it in
+  the macros; drop 2.066% on VDD and 1.945% on VSS against 2.0%, worst at
+  chunk queue 3's register file (253.5, 127.2 um); 82,429 um2, 1.05 to 1.
+
+The own checks were run alone on the final netlists and databases of these
+runs, not as ``make signoff SIGNOFF_RUN=0``: ``make power-check`` reads idle
+at 8.81% and two-of-eight at 46.54% of full load (27.23 of 58.52 mW, against
+45%, a miss as on the previous RTL's 47.95%), 99.63% of flops behind a gate
+and every SRAM enable low through idle; ``make ir-check`` reads 1.148% on VDD
+and 1.109% on VSS at the top at 1.25 times full load, and 1.080% at worst at
+a slice's pins with the slice added; ``vt_share.tcl`` reads SLVT at 13.16%
+of the top's cells and 3.38% of the chip's. ``make scan-check`` shifts every chain of both levels (slice 755 to 756 flops a chain, top 3,889 to 3,893 with the slices). Flat timing,
+the clock tree across the hierarchy, the X check and utilization were not
+run.
