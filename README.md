@@ -16,9 +16,9 @@ the spine between them (`make top THREADS=12` at `c5f1cdb` from synthesis
 through the final stage, `make top-image`, run record Ingress, snapshot and
 scan enable round), on the near-square outline. The trim stage at `ca04e03`
 changed the flavour of two registers and no wire, so the picture stands for
-the signed-off database. The white areas are the SRAMs, whose cells have no
-layout. The routed slice
-alone is `doc/images/fd_slice_routed.png`.
+the database of the top's sign-off run at `ca04e03`. The white areas are the
+SRAMs, whose cells have no layout. The routed slice alone is
+`doc/images/fd_slice_routed.png`.
 
 ## Targets and results
 
